@@ -2,15 +2,14 @@
 
 PARTITIONS := dm_lane dm_dematcher
 FLOW_HOME ?= /opt/orfs/flow
+PARTITION_THREADS ?= 4
 
-# The platform sets DONT_USE_CELLS itself, so our list must come from the
-# command line. DFFHQx4 is barred because it has no scan twin.
-PARTITION_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+include flow/partition_cells.mk
 
 partition_flow = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1) \
-  NUM_CORES=4 \
+  NUM_CORES=$(PARTITION_THREADS) \
   DONT_USE_CELLS='$(PARTITION_DONT_USE)'
 
 partition_results = build/$(1)/results/asap7/$(1)/base
@@ -18,6 +17,11 @@ partition_results = build/$(1)/results/asap7/$(1)/base
 # the RTL that a partition reads, for the stage guard
 partition_rtl = rtl/dm_pkg.sv rtl/dm_clock_gate.sv rtl/dm_index_buffer.sv rtl/dm_row_ram.sv \
   $(if $(filter dm_lane,$(1)),$(wildcard rtl/dm_lane*.sv),$(wildcard rtl/dm_dematcher.sv rtl/dm_dem_*.sv))
+
+# hooks that the layout stages source
+PARTITION_LAYOUT_SCRIPTS := $(addprefix flow/scripts/, partition_pdn.tcl partition_place_repair.tcl \
+  partition_pre_cts.tcl partition_post_cts.tcl partition_util.tcl \
+  scan_insert.tcl scan_swap_hook.tcl scan_stitch_hook.tcl macro_clock.tcl)
 
 # stage targets
 # Each leaves its database in build/NAME/results/asap7/NAME/base, from
@@ -27,8 +31,8 @@ define partition_stages
 
 $(1)-synth:
 	flow/scripts/stage_inputs.sh $(call partition_results,$(1)) \
-	  $$(call partition_rtl,$(1)) flow/$(1)/config.mk flow/partitions.mk -- \
-	  flow/$(1)/config.mk flow/$(1)/*.tcl flow/scripts/partition_*.tcl constraints/$(1).func.sdc
+	  $$(call partition_rtl,$(1)) flow/$(1)/config.mk flow/partition_cells.mk -- \
+	  flow/$(1)/config.mk flow/$(1)/*.tcl $(PARTITION_LAYOUT_SCRIPTS) constraints/$(1).func.sdc
 	$(call partition_flow,$(1)) synth
 
 $(1)-floorplan: $(1)-synth

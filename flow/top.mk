@@ -1,6 +1,6 @@
 # Top-level flow
 
-.PHONY: top-netlist top-synth top-floorplan top-place top-groute top-partition-defs \
+.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-route top-final top-groute top-partition-defs \
   top-floorplan-check top-floorplan-check-bad top-early
 
 TOP_WORK := build/dm_top
@@ -28,8 +28,9 @@ top-netlist:
 	flow/scripts/stage_inputs.sh $(TOP_RESULTS) \
 	  $(sort $(wildcard rtl/*.sv)) flow/dm_top/config.mk flow/dm_top/synth_blackboxes.tcl \
 	  constraints/dm_top.func.sdc -- \
-	  flow/dm_top/config.mk flow/dm_top/floorplan.tcl flow/dm_top/pins.tcl flow/dm_top/pdn.tcl \
-	  flow/dm_top/place_repair.tcl constraints/dm_top.func.sdc
+	  flow/dm_top/config.mk $(filter-out %/synth_blackboxes.tcl %/congestion.tcl,$(wildcard flow/dm_top/*.tcl)) \
+	  $(addprefix flow/scripts/,scan_insert.tcl scan_swap_hook.tcl scan_stitch_hook.tcl \
+	    partition_post_cts.tcl macro_clock.tcl) constraints/dm_top.func.sdc
 	$(TOP_ORFS) $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v
 
 # The database holds the partitions' LEFs and the later stages time with
@@ -51,6 +52,15 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(TOP_ORFS) place
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
 
 # Global route on the placed top, ahead of the clock tree, for the
 # mid-channel congestion, the worst setup paths and the pictures.

@@ -52,6 +52,18 @@ module dm_top (
     .rst_sync_n(ring_rst_sync_n)
   );
 
+  // The amplitude outputs at the east edge drop with a synchronizer of their
+  // own beside them. Gated from the core synchronizer in the west strip, 420 um
+  // away, they missed the output budget.
+  logic east_rst_n;
+
+  dm_reset_sync u_east_reset_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_sync_n(east_rst_n)
+  );
+
   always_ff @(posedge clk) begin
     core_rst <= !core_rst_n;
   end
@@ -283,9 +295,9 @@ module dm_top (
     .rx_sof(rx_amp_sof_q)
   );
 
-  assign tx_amp_valid = tx_amp_valid_q && core_rst_n;
-  assign tx_amp_sof = tx_amp_sof_q && core_rst_n;
-  assign tx_amp_data = tx_amp_q & {AMP_BITS{core_rst_n}};
+  assign tx_amp_valid = tx_amp_valid_q && east_rst_n;
+  assign tx_amp_sof = tx_amp_sof_q && east_rst_n;
+  assign tx_amp_data = tx_amp_q & {AMP_BITS{east_rst_n}};
 
   // dematcher
   logic        blk_valid;

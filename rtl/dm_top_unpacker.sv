@@ -128,15 +128,15 @@ module dm_top_unpacker (
   end
 
   // word selection
-  logic       restart;
-  logic       advance;
+  // The payload valid pin arrives late in the cycle, so every register below
+  // takes it as the last select, between values prepared from registers.
+  logic       idle;
   logic       word_last;
   logic [4:0] words_after;
 
   assign word_accept = tx_pl_valid && tx_pl_ready;
   assign last_accept = word_accept && word_last;
-  assign restart = rst || !run || last_accept;
-  assign advance = word_accept && !word_last;
+  assign idle = rst || !run;
 
   // controls of the next word and lane positions for the word after it
   logic       control_valid [LANES];
@@ -148,7 +148,27 @@ module dm_top_unpacker (
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_control
     always_ff @(posedge clk) begin
-      if (restart) begin
+      if (word_accept) begin
+        if (idle || word_last) begin
+          control_valid[lane] <= restart_valid[lane];
+          control_low0[lane] <= restart_low0[lane];
+          control_length0[lane] <= restart_length0[lane];
+          control_low1[lane] <= restart_low1[lane];
+          control_length1[lane] <= restart_length1[lane];
+          control_commit[lane] <= restart_commit[lane];
+          pair_end[lane] <= restart_end[lane];
+          pairs_left[lane] <= restart_left[lane];
+        end else begin
+          control_valid[lane] <= follow_valid[lane];
+          control_low0[lane] <= follow_low0[lane];
+          control_length0[lane] <= follow_length0[lane];
+          control_low1[lane] <= follow_low1[lane];
+          control_length1[lane] <= follow_length1[lane];
+          control_commit[lane] <= follow_commit[lane];
+          pair_end[lane] <= follow_end[lane];
+          pairs_left[lane] <= follow_left[lane];
+        end
+      end else if (idle) begin
         control_valid[lane] <= restart_valid[lane];
         control_low0[lane] <= restart_low0[lane];
         control_length0[lane] <= restart_length0[lane];
@@ -157,34 +177,30 @@ module dm_top_unpacker (
         control_commit[lane] <= restart_commit[lane];
         pair_end[lane] <= restart_end[lane];
         pairs_left[lane] <= restart_left[lane];
-      end else if (advance) begin
-        control_valid[lane] <= follow_valid[lane];
-        control_low0[lane] <= follow_low0[lane];
-        control_length0[lane] <= follow_length0[lane];
-        control_low1[lane] <= follow_low1[lane];
-        control_length1[lane] <= follow_length1[lane];
-        control_commit[lane] <= follow_commit[lane];
-        pair_end[lane] <= follow_end[lane];
-        pairs_left[lane] <= follow_left[lane];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (restart) begin
+    if (word_accept) begin
+      if (idle || word_last) begin
+        words_after <= words_minus_one;
+        word_last <= words_minus_one == 5'd0;
+      end else begin
+        words_after <= words_after - 5'd1;
+        word_last <= words_after == 5'd1;
+      end
+    end else if (idle) begin
       words_after <= words_minus_one;
       word_last <= words_minus_one == 5'd0;
-    end else if (advance) begin
-      words_after <= words_after - 5'd1;
-      word_last <= words_after == 5'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (restart) begin
+    if (word_accept) begin
+      record_open <= !idle && !word_last;
+    end else if (idle) begin
       record_open <= 1'b0;
-    end else if (advance) begin
-      record_open <= 1'b1;
     end
   end
 

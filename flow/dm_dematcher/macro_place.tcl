@@ -46,3 +46,12 @@ place_macro -macro_name [$south_buffer getName] \
   -location [list $south_left $core_bottom] -orientation MY
 place_macro -macro_name [$north_buffer getName] \
   -location [list $north_left [partition_row_below [expr {$core_top - $buffer_height}]]] -orientation MY
+
+# routing room above copy A
+# The strip above copy A's east macro carries its read data round to the
+# engines east of it, and overflowed at global route with cells in it. A
+# placement blockage keeps the strip for wires.
+set east_ram [lindex $copy_a 1]
+set east_box [$east_ram getBBox]
+odb::dbBlockage_create [ord::get_db_block] [$east_box xMin] [$east_box yMax] \
+  [$east_box xMax] [ord::microns_to_dbu $core_top]

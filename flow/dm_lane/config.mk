@@ -55,6 +55,13 @@ export MACRO_ROWS_HALO_X = 3
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(SCRIPT_DIR)/partition_pdn.tcl
 
+# scan
+# Every flop is swapped to its scan twin after the floorplan and stitched
+# into one chain after global placement, by our own script.
+export POST_FLOORPLAN_TCL = $(SCRIPT_DIR)/scan_swap_hook.tcl
+export POST_GLOBAL_PLACE_TCL = $(SCRIPT_DIR)/scan_stitch_hook.tcl
+export SCAN_CHAINS = clk,scan_in,scan_out
+
 # pins
 export PRE_IO_PLACEMENT_TCL = $(PARTITION_DIR)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks

@@ -70,3 +70,21 @@ export MAX_PLACE_STEP_COEF = 1.02
 export POST_RESIZE_TCL = $(TOP_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
+
+# scan
+# Chain 2 continues from the dematcher's chain through the top's clk flops,
+# and chain 3 holds the ring_clk flops. The synchronizers' first stages stay
+# out of the chains.
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap_hook.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch_hook.tcl
+export SCAN_CHAINS = clk,u_dematcher/scan_out,scan_out[2] ring_clk,scan_in[3],scan_out[3]
+export SCAN_EXCLUDE = *_sync/meta*
+
+# clock tree
+# Our own trunk feeds the partitions, and the tree builder works only below
+# the top's register root and on ring_clk. Repair after the tree is ours.
+export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
+export REGISTER_DELAY_STAGES ?= 0
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/partition_post_cts.tcl
+export PARTITION_SDC = $(SDC_FILE)

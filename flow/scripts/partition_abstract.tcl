@@ -1,4 +1,4 @@
-# Abstract and timing view of a placed partition, one corner a session
+# Abstract and timing view of a partition, one corner a session
 
 set corner $::env(CORNERS)
 set results $::env(RESULTS_DIR)
@@ -35,12 +35,18 @@ close $sdc_out
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ABSTRACT_STAGE).odb ${design}_abstract.sdc
 
-# The partition has no clock tree yet, so the view is taken with an ideal
-# clock and its arcs carry no clock-net delay. The top allows for the
-# partition's own insertion in its clock budget.
-estimate_parasitics -placement
-unset_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
+# A placed partition has no clock tree yet, so its view is taken with an
+# ideal clock and the top allows for the partition's own insertion in its
+# clock budget. A routed one is read with its parasitics and its tree, so
+# every arc of the view carries the insertion from the clock pin.
+if {$::env(ABSTRACT_STAGE) eq "6_final"} {
+  read_spef $results/6_final.spef
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+  unset_propagated_clock [all_clocks]
+  set_clock_latency -source 0 [all_clocks]
+}
 set library $results/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $library
 

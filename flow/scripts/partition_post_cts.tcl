@@ -1,3 +1,8 @@
+# memories onto the register tree, where they were taken off
+if {[info procs macro_clock_attach] ne ""} {
+  macro_clock_attach
+}
+
 # Timing repair against the built tree
 # Port budgets count from the mean clock arrival at the registers, which only
 # exists once the tree is built, so the constraints are read again first.

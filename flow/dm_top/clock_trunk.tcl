@@ -1,0 +1,131 @@
+# Top clock trunk, built ahead of the tree builder
+#
+# clk enters at the southwest corner. The trunk climbs the west strip to the
+# mid channel, runs east to the channel's middle and splits there into a
+# small H: one branch for each pair of lanes, which taps both lanes' clock
+# pins, one tap for the dematcher, and one root for the top's own registers.
+# Only the register root and ring_clk are left to the tree builder, which
+# balances every top register as one group. REGISTER_DELAY_STAGES extra
+# buffers in front of the register root bring the top's registers level with
+# the partitions' registers.
+
+set block [ord::get_db_block]
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set row_height 0.27
+
+proc trunk_point {x y} {
+  list [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+}
+
+# A buffer at (x, y) um driving a new net; returns the output net
+proc trunk_buffer {name master input_net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block ${name}_out]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  set y [expr {round($y / 0.27) * 0.27}]
+  $inst setLocation {*}[trunk_point $x $y]
+  $inst setPlacementStatus PLACED
+  $inst setSourceType TIMING
+  lappend ::trunk_buffers $name
+  return $output_net
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set ::trunk_buffers {}
+set clock_net [[$block findBTerm clk] getNet]
+
+# sinks on clk: partition clock pins and the top's registers
+set partition_pins {}
+set register_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend partition_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+}
+foreach iterm [concat $partition_pins $register_pins] {
+  $iterm disconnect
+}
+
+# channel geometry from the placed partitions
+set dematcher [$block findInst u_dematcher]
+set channel_bottom [ord::dbu_to_microns [[$dematcher getBBox] yMax]]
+set channel_top $channel_bottom
+foreach inst [$block getInsts] {
+  if {[string match u_lane_* [$inst getName]]} {
+    set channel_top [ord::dbu_to_microns [[$inst getBBox] yMin]]
+  }
+}
+set channel_y [expr {($channel_bottom + $channel_top) / 2}]
+set west_x 5.0
+set middle_x [expr {[lindex [pin_center [$dematcher findITerm clk]] 0]}]
+
+# west strip and mid channel
+set net [trunk_buffer clk_trunk_root $root_master $clock_net 2.0 1.0]
+set net [trunk_buffer clk_trunk_west_0 $trunk_master $net $west_x [expr {$channel_y / 2}]]
+set net [trunk_buffer clk_trunk_west_1 $trunk_master $net $west_x $channel_y]
+set span [expr {$middle_x - $west_x}]
+set net [trunk_buffer clk_trunk_mid_0 $trunk_master $net [expr {$west_x + $span / 3}] $channel_y]
+set net [trunk_buffer clk_trunk_mid_1 $trunk_master $net [expr {$west_x + 2 * $span / 3}] $channel_y]
+set center_net [trunk_buffer clk_trunk_center $root_master $net $middle_x $channel_y]
+
+# lane branches
+# Lanes are sorted by their clock pins' x, and each pair gets a branch
+# buffer halfway between its two pins.
+set lane_pins {}
+foreach iterm $partition_pins {
+  if {[[$iterm getInst] getName] ne "u_dematcher"} {
+    lappend lane_pins [list [lindex [pin_center $iterm] 0] $iterm]
+  }
+}
+set lane_pins [lsort -real -index 0 $lane_pins]
+set branch 0
+foreach {first second} $lane_pins {
+  set branch_x [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
+  set branch_net [trunk_buffer clk_trunk_branch_$branch $trunk_master $center_net $branch_x $channel_y]
+  foreach entry [list $first $second] {
+    lassign $entry tap_x iterm
+    set name [[$iterm getInst] getName]
+    set tap_net [trunk_buffer clk_tap_$name $trunk_master $branch_net $tap_x [expr {$channel_top - 2 * $row_height}]]
+    $iterm connect $tap_net
+  }
+  incr branch
+}
+
+# dematcher tap, one stage deeper than the branch buffers so that it lands
+# with the lanes
+set dematcher_pin [$dematcher findITerm clk]
+set tap_net [trunk_buffer clk_trunk_dematcher $trunk_master $center_net [expr {$middle_x + 3.0}] $channel_y]
+set tap_net [trunk_buffer clk_tap_u_dematcher $trunk_master $tap_net $middle_x [expr {$channel_bottom + 2 * $row_height}]]
+$dematcher_pin connect $tap_net
+
+# top registers
+set net $center_net
+for {set stage 0} {$stage < $::env(REGISTER_DELAY_STAGES)} {incr stage} {
+  set net [trunk_buffer clk_trunk_register_delay_$stage $trunk_master $net [expr {$middle_x - 3.0}] $channel_y]
+}
+set register_net [trunk_buffer clk_register_root $trunk_master $net [expr {$middle_x - 6.0}] $channel_y]
+foreach iterm $register_pins {
+  $iterm connect $register_net
+}
+puts "clock trunk: [llength $::trunk_buffers] buffers, [llength $partition_pins] partition pins, [llength $register_pins] top registers on [$register_net getName]"
+
+# The trunk is fixed from here on. The tree builder works below the register
+# root and on ring_clk, and nothing else is rebuffered.
+foreach name $::trunk_buffers {
+  set_dont_touch [get_cells $name]
+  set_dont_touch [get_nets ${name}_out]
+}
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -clk_nets [list [$register_net getName] [$ring_net getName]]]
