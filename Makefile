@@ -8,6 +8,8 @@ all: test
 
 include flow/partitions.mk
 include flow/top.mk
+-include checks/scan_reset.mk
+-include checks/timing.mk
 
 cases:
 	python3 model/make_cases.py
@@ -22,3 +24,37 @@ test: model-check bench ci-flow early
 
 clean:
 	rm -rf build/*
+
+# whole layout: both partitions to GDS, their routed views, then the top
+.PHONY: layout signoff-dm_lane signoff-dm_dematcher signoff-dm_top signoff-all vt-check vt-check-bad
+
+layout:
+	$(MAKE) dm_lane-final PARTITION_THREADS=$(THREADS)
+	$(MAKE) dm_dematcher-final PARTITION_THREADS=$(THREADS)
+	$(MAKE) dm_lane-abstract dm_dematcher-abstract PARTITION_THREADS=$(THREADS)
+	$(MAKE) top-final
+
+# full sign-off of each level, into build/signoff/NAME, where the top's
+# levels check looks for the partitions' runs
+signoff-dm_lane signoff-dm_dematcher signoff-dm_top: signoff-%:
+	signoff run signoff/$*.toml -j $(THREADS)
+
+signoff-all: signoff-dm_lane signoff-dm_dematcher signoff-dm_top
+
+# SLVT share of each routed level
+LEVEL_DEFS = dm_lane=build/dm_lane/results/asap7/dm_lane/base/6_final.def \
+  dm_dematcher=build/dm_dematcher/results/asap7/dm_dematcher/base/6_final.def \
+  dm_top=build/dm_top/results/asap7/dm_top/base/6_final.def
+
+vt-check:
+	python3 scripts/check_vt.py --lef $(TOP_CHECK_LEFS) $(addprefix --level ,$(LEVEL_DEFS))
+
+# The same check on a lane whose cells are all SLVT must fail.
+vt-check-bad:
+	mkdir -p build/checks_vt
+	sed -E 's/(_ASAP7_75t_)(L|R) /\1SL /' build/dm_lane/results/asap7/dm_lane/base/6_final.def \
+	  > build/checks_vt/dm_lane_all_slvt.def
+	if python3 scripts/check_vt.py --lef $(TOP_CHECK_LEFS) \
+	  --level dm_lane_all_slvt=build/checks_vt/dm_lane_all_slvt.def; then \
+	  echo "SLVT check passed an all-SLVT lane"; exit 1; fi
+	@echo "SLVT check rejects an all-SLVT lane"

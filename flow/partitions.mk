@@ -16,24 +16,34 @@ partition_results = build/$(1)/results/asap7/$(1)/base
 
 # the RTL that a partition reads, for the stage guard
 partition_rtl = rtl/dm_pkg.sv rtl/dm_clock_gate.sv rtl/dm_index_buffer.sv rtl/dm_row_ram.sv \
-  $(if $(filter dm_lane,$(1)),$(wildcard rtl/dm_lane*.sv),$(wildcard rtl/dm_dematcher.sv rtl/dm_dem_*.sv))
+  $(sort $(if $(filter dm_lane,$(1)),$(wildcard rtl/dm_lane*.sv),$(wildcard rtl/dm_dematcher.sv rtl/dm_dem_*.sv)))
 
 # hooks that the layout stages source
 PARTITION_LAYOUT_SCRIPTS := $(addprefix flow/scripts/, partition_pdn.tcl partition_place_repair.tcl \
-  partition_pre_cts.tcl partition_post_cts.tcl partition_util.tcl \
-  scan_insert.tcl scan_swap_hook.tcl scan_stitch_hook.tcl macro_clock.tcl)
+  partition_util.tcl scan_insert.tcl scan_swap_hook.tcl scan_stitch_hook.tcl)
+PARTITION_CTS_SCRIPTS := $(addprefix flow/scripts/, partition_pre_cts.tcl partition_post_cts.tcl \
+  macro_clock.tcl)
+
+# results folder, then synthesis, layout and clock tree inputs
+partition_inputs = $(call partition_results,$(1)) \
+  $(call partition_rtl,$(1)) flow/$(1)/config.mk flow/partition_cells.mk -- \
+  flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(PARTITION_LAYOUT_SCRIPTS) constraints/$(1).func.sdc -- \
+  $(PARTITION_CTS_SCRIPTS)
 
 # stage targets
 # Each leaves its database in build/NAME/results/asap7/NAME/base, from
 # 1_synth.odb (and 1_2_yosys.v) to 6_final.odb and 6_final.gds.
 define partition_stages
-.PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-early $(1)-clean
+.PHONY: $(1)-synth $(1)-record $(1)-floorplan $(1)-gpl $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-early $(1)-clean
 
 $(1)-synth:
-	flow/scripts/stage_inputs.sh $(call partition_results,$(1)) \
-	  $$(call partition_rtl,$(1)) flow/$(1)/config.mk flow/partition_cells.mk -- \
-	  flow/$(1)/config.mk flow/$(1)/*.tcl $(PARTITION_LAYOUT_SCRIPTS) constraints/$(1).func.sdc
+	flow/scripts/stage_inputs.sh $$(call partition_inputs,$(1))
 	$(call partition_flow,$(1)) synth
+
+# Records the inputs' digests and keeps every result, after the lists above
+# were rearranged without a change to any stage's inputs.
+$(1)-record:
+	STAGE_INPUTS_RECORD=1 flow/scripts/stage_inputs.sh $$(call partition_inputs,$(1))
 
 $(1)-floorplan: $(1)-synth
 	$(call partition_flow,$(1)) floorplan
@@ -90,11 +100,12 @@ endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_report,$(partition))))
 
 # abstract views
-# LEF and Liberty (slow, typ, fast) from the placed database, one corner in
-# each session, because with several corners loaded every view takes the
-# slow corner's clock-to-output. They land beside the database, where the
-# top looks for them.
-ABSTRACT_STAGE ?= 3_place
+# LEF and Liberty (slow, typ, fast) from the routed database and its SPEF,
+# one corner in each session, because with several corners loaded every view
+# takes the slow corner's clock-to-output. They land beside the database,
+# where the top looks for them. ABSTRACT_STAGE=3_place gives the ideal-clock
+# views that the top's early placement used.
+ABSTRACT_STAGE ?= 6_final
 ABSTRACT_CORNERS := slow typ fast
 
 define partition_abstract

@@ -1,6 +1,6 @@
 # Top-level flow
 
-.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-route top-final top-groute top-partition-defs \
+.PHONY: top-record top-netlist top-synth top-floorplan top-place top-cts top-route top-final top-groute top-partition-defs \
   top-floorplan-check top-floorplan-check-bad top-early
 
 TOP_WORK := build/dm_top
@@ -24,14 +24,21 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 
 # The netlist needs no partition view, the database does. The stage guard
 # keeps results whose inputs' content is unchanged.
+top-record:
+	STAGE_INPUTS_RECORD=1 flow/scripts/stage_inputs.sh $(TOP_INPUTS)
+
 top-netlist:
-	flow/scripts/stage_inputs.sh $(TOP_RESULTS) \
+	flow/scripts/stage_inputs.sh $(TOP_INPUTS)
+	$(TOP_ORFS) $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v
+
+TOP_INPUTS = $(TOP_RESULTS) \
 	  $(sort $(wildcard rtl/*.sv)) flow/dm_top/config.mk flow/dm_top/synth_blackboxes.tcl \
 	  constraints/dm_top.func.sdc -- \
-	  flow/dm_top/config.mk $(filter-out %/synth_blackboxes.tcl %/congestion.tcl,$(wildcard flow/dm_top/*.tcl)) \
-	  $(addprefix flow/scripts/,scan_insert.tcl scan_swap_hook.tcl scan_stitch_hook.tcl \
-	    partition_post_cts.tcl macro_clock.tcl) constraints/dm_top.func.sdc
-	$(TOP_ORFS) $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v
+	  flow/dm_top/config.mk flow/dm_top/floorplan.tcl flow/dm_top/pins.tcl flow/dm_top/pdn.tcl \
+	  flow/dm_top/place_repair.tcl constraints/dm_top.func.sdc \
+	  $(addprefix flow/scripts/,scan_insert.tcl scan_swap_hook.tcl scan_stitch_hook.tcl) -- \
+	  flow/dm_top/pre_cts.tcl flow/dm_top/clock_trunk.tcl flow/dm_top/post_cts.tcl \
+	  $(addprefix flow/scripts/,partition_post_cts.tcl macro_clock.tcl)
 
 # The database holds the partitions' LEFs and the later stages time with
 # their Liberty, but the stage guard above dates every kept result after the

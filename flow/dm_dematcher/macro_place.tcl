@@ -50,8 +50,10 @@ place_macro -macro_name [$north_buffer getName] \
 # routing room above copy A
 # The strip above copy A's east macro carries its read data round to the
 # engines east of it, and overflowed at global route with cells in it. A
-# placement blockage keeps the strip for wires.
+# soft placement blockage keeps logic out of the strip. A hard one would also
+# cover the well taps in its rows, which detailed placement then rejects.
 set east_ram [lindex $copy_a 1]
 set east_box [$east_ram getBBox]
-odb::dbBlockage_create [ord::get_db_block] [$east_box xMin] [$east_box yMax] \
-  [$east_box xMax] [ord::microns_to_dbu $core_top]
+set strip [odb::dbBlockage_create [ord::get_db_block] [$east_box xMin] [$east_box yMax] \
+  [$east_box xMax] [ord::microns_to_dbu $core_top]]
+$strip setSoft

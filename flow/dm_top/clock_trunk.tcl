@@ -3,11 +3,8 @@
 # clk enters at the southwest corner. The trunk climbs the west strip to the
 # mid channel, runs east to the channel's middle and splits there into a
 # small H: one branch for each pair of lanes, which taps both lanes' clock
-# pins, one tap for the dematcher, and one root for the top's own registers.
-# Only the register root and ring_clk are left to the tree builder, which
-# balances every top register as one group. REGISTER_DELAY_STAGES extra
-# buffers in front of the register root bring the top's registers level with
-# the partitions' registers.
+# pins, one tap for the dematcher, and the feeds of the top's own register
+# roots. Only the register roots and ring_clk are left to the tree builder.
 
 set block [ord::get_db_block]
 set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -29,7 +26,6 @@ proc trunk_buffer {name master input_net x y} {
   set y [expr {round($y / 0.27) * 0.27}]
   $inst setLocation {*}[trunk_point $x $y]
   $inst setPlacementStatus PLACED
-  $inst setSourceType TIMING
   lappend ::trunk_buffers $name
   return $output_net
 }
@@ -110,22 +106,72 @@ set tap_net [trunk_buffer clk_tap_u_dematcher $trunk_master $tap_net $middle_x [
 $dematcher_pin connect $tap_net
 
 # top registers
-set net $center_net
-for {set stage 0} {$stage < $::env(REGISTER_DELAY_STAGES)} {incr stage} {
-  set net [trunk_buffer clk_trunk_register_delay_$stage $trunk_master $net [expr {$middle_x - 3.0}] $channel_y]
-}
-set register_net [trunk_buffer clk_register_root $trunk_master $net [expr {$middle_x - 6.0}] $channel_y]
+# The west strip, the west half and the east half of the die each get a
+# register root at the centroid of their registers, fed from the channel's
+# middle through repeaters every 65 um or so. The tree builder then works
+# on three compact groups, which the step after the tree brings level
+# (flow/dm_top/post_cts.tcl). REGISTER_DELAY_STAGES more buffers ahead of
+# every root move all of them later together.
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set strip_edge [ord::dbu_to_microns [[$dematcher getBBox] xMin]]
+set sides [dict create west {} middle {} east {}]
 foreach iterm $register_pins {
-  $iterm connect $register_net
+  set x [lindex [pin_center $iterm] 0]
+  if {$x < $strip_edge} {
+    set side west
+  } elseif {$x < $die_width / 2} {
+    set side middle
+  } else {
+    set side east
+  }
+  dict lappend sides $side $iterm
 }
-puts "clock trunk: [llength $::trunk_buffers] buffers, [llength $partition_pins] partition pins, [llength $register_pins] top registers on [$register_net getName]"
+set register_nets {}
+dict for {side pins} $sides {
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $pins {
+    lassign [pin_center $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set root_x [expr {$sum_x / [llength $pins]}]
+  set root_y [expr {$sum_y / [llength $pins]}]
+  set step [expr {$root_x < $middle_x ? -3.0 : 3.0}]
+
+  set net $center_net
+  for {set stage 0} {$stage < $::env(REGISTER_DELAY_STAGES)} {incr stage} {
+    set net [trunk_buffer clk_trunk_${side}_delay_$stage $trunk_master $net \
+      [expr {$middle_x + ($stage + 2) * $step}] $channel_y]
+  }
+  set distance [expr {abs($root_x - $middle_x)}]
+  set repeaters [expr {int($distance / 65.0)}]
+  for {set repeater 1} {$repeater <= $repeaters} {incr repeater} {
+    set x [expr {$middle_x + ($root_x - $middle_x) * $repeater / ($repeaters + 1)}]
+    set net [trunk_buffer clk_trunk_${side}_repeater_$repeater $trunk_master $net $x $channel_y]
+  }
+  set register_net [trunk_buffer clk_register_root_$side $trunk_master $net $root_x $root_y]
+  foreach iterm $pins {
+    $iterm connect $register_net
+  }
+  lappend register_nets $register_net
+  puts "clock trunk: [llength $pins] $side registers on [$register_net getName], root at ([format %.1f $root_x], [format %.1f $root_y]) um"
+}
+puts "clock trunk: [llength $::trunk_buffers] buffers, [llength $partition_pins] partition pins, [llength $register_pins] top registers"
 
 # The trunk is fixed from here on. The tree builder works below the register
-# root and on ring_clk, and nothing else is rebuffered.
+# root and on ring_clk, and nothing else is rebuffered. The trunk buffers
+# keep the netlist source type, because the tree builder skips a net whose
+# driver is a buffer of its own list marked as timing.
 foreach name $::trunk_buffers {
   set_dont_touch [get_cells $name]
-  set_dont_touch [get_nets ${name}_out]
+  if {[lsearch -exact [lmap net $register_nets {$net getName}] ${name}_out] < 0} {
+    set_dont_touch [get_nets ${name}_out]
+  }
 }
 set ring_net [[$block findBTerm ring_clk] getNet]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
-  -clk_nets [list [$register_net getName] [$ring_net getName]]]
+  -clk_nets [concat [lmap net $register_nets {$net getName}] [list [$ring_net getName]]]]

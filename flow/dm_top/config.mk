@@ -85,6 +85,8 @@ export SCAN_EXCLUDE = *_sync/meta*
 # the top's register root and on ring_clk. Repair after the tree is ours.
 export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
 export REGISTER_DELAY_STAGES ?= 0
+export PARTITION_INSERTION_PS ?= 0
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/partition_post_cts.tcl
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+export PARTITION_SCRIPTS = $(PROJECT_DIR)/flow/scripts
 export PARTITION_SDC = $(SDC_FILE)

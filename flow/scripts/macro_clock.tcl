@@ -3,8 +3,7 @@
 # The tree builder puts memories on a tree of their own, balanced apart from
 # the registers, which clocked them hundreds of ps late. Their clock pins are
 # taken off before the tree is built and joined afterwards to the nearest
-# leaf net of their own clock, so that they are clocked with the registers
-# around them.
+# leaf of their own clock.
 
 proc macro_clock_detach {} {
   set block [ord::get_db_block]
@@ -25,7 +24,8 @@ proc macro_clock_detach {} {
   puts "macro clock: [llength $::macro_clock_pins] memory clock pins taken off the tree"
 }
 
-# Leaf nets below a clock net: those that reach a flop, through tree buffers
+# Leaf nets below a clock net, through tree buffers alone: those that reach
+# a flop
 proc macro_clock_leaves {net} {
   set leaves {}
   set pending [list $net]
@@ -39,12 +39,12 @@ proc macro_clock_leaves {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match CLKBUF* $master] || [string match HB* $master]} {
+      if {[string match BUF* $master] || [string match CLKBUF* $master]} {
         set output [$inst findITerm Y]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
         }
-      } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+      } elseif {[string match SDF* $master] || [string match DFF* $master]} {
         set has_flop 1
       }
     }
@@ -53,6 +53,39 @@ proc macro_clock_leaves {net} {
     }
   }
   return $leaves
+}
+
+# The leaf whose nearest flop clock pin is closest to a memory clock pin.
+# The tree builder balances gated and free branches, so the flops on that
+# leaf are clocked about when the gated flops that feed the memory are, and
+# the memory's pin joins the leaf's wiring where it is already near.
+proc macro_clock_net {iterm original} {
+  lassign [macro_clock_center $iterm] x y
+  set best ""
+  set best_distance -1
+  foreach leaf [macro_clock_leaves $original] {
+    foreach sink [$leaf getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      set master [[[$sink getInst] getMaster] getName]
+      if {![string match SDF* $master] && ![string match DFF* $master]} {
+        continue
+      }
+      lassign [macro_clock_center $sink] sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  return [list $best $best_distance]
+}
+
+proc macro_clock_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 proc macro_clock_attach {} {
@@ -64,29 +97,15 @@ proc macro_clock_attach {} {
     lassign $entry inst_name pin net_name
     set inst [$block findInst $inst_name]
     set iterm [$inst findITerm $pin]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-    set best ""
-    set best_distance -1
-    foreach leaf [macro_clock_leaves [$block findNet $net_name]] {
-      foreach driver [$leaf getITerms] {
-        if {![$driver isOutputSignal]} {
-          continue
-        }
-        lassign [[$driver getInst] getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-          set best $leaf
-          set best_distance $distance
-        }
-      }
+    set original [$block findNet $net_name]
+    lassign [macro_clock_net $iterm $original] net distance
+    if {$net eq ""} {
+      # Without a flop leaf below its own clock, the memory goes back on
+      # the root net that it was taken off.
+      set net $original
+      set distance -1
     }
-    if {$best eq ""} {
-      error "macro clock: no leaf net below $net_name for $inst_name/$pin"
-    }
-    $iterm connect $best
-    puts "macro clock: $inst_name/$pin on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+    $iterm connect $net
+    puts "macro clock: $inst_name/$pin on [$net getName], [format %.1f [expr {$distance / 1000.0}]] um from its nearest flop"
   }
 }

@@ -9,9 +9,19 @@ if {[info procs macro_clock_attach] ne ""} {
 set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
+
+# The flow times scan_en in the functional clock only so that shift paths
+# get hold repair. Its setup is sign-off's business: the functional mode
+# holds it at 0 and the shift mode times it at 10 ns, so setup repair here
+# leaves it alone.
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing_helper -setup
-repair_timing_helper -hold
+# A hold repair that runs out of buffers leaves the rest to sign-off's
+# report, so that the run goes on to routing.
+if {[catch {repair_timing_helper -hold} message]} {
+  puts "post-CTS hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

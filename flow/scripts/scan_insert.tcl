@@ -90,11 +90,15 @@ proc scan_swap {} {
     set location [$inst getLocation]
     set status [$inst getPlacementStatus]
     set module [$inst getModule]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
 
     set scan_inst [odb::dbInst_create $block $scan_master $name]
     if {$module ne "NULL" && $module ne ""} {
       $module addInst $scan_inst
+    }
+    if {$group ne "NULL" && $group ne ""} {
+      $group addInst $scan_inst
     }
     dict for {pin net} $nets {
       [$scan_inst findITerm $pin] connect $net
@@ -108,6 +112,12 @@ proc scan_swap {} {
   if {$swapped == 0} {
     error "scan: no flop to swap"
   }
+
+  # A rebuilt flop drops out of every timing exception that named it, which
+  # would leave exceptions without endpoints, so the constraints that the
+  # floorplan read are read again from scratch.
+  sta::clear_sta
+  read_sdc $::env(RESULTS_DIR)/1_synth.sdc
 }
 
 # Stitch

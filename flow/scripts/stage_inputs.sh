@@ -2,46 +2,61 @@
 # Keep a partition's or the top's ORFS results when the content of their
 # inputs is unchanged, and drop them when it changed. ORFS judges by file
 # dates, and a fresh checkout gives every input a new date.
-#   stage_inputs.sh RESULTS_DIR SYNTH_INPUTS... -- LAYOUT_INPUTS...
+#   stage_inputs.sh RESULTS_DIR SYNTH_INPUTS... -- LAYOUT_INPUTS... [-- CTS_INPUTS...]
+# Layout inputs are read from the floorplan on, clock tree inputs from the
+# clock tree on.
 set -euo pipefail
 results=$1
 shift
-synth_inputs=()
-while [ $# -gt 0 ] && [ "$1" != "--" ]; do
-  synth_inputs+=("$1")
-  shift
+groups=(synth layout cts)
+declare -A inputs
+group=0
+for argument in "$@"; do
+  if [ "$argument" = "--" ]; then
+    group=$((group + 1))
+  else
+    inputs[$group]+="$argument "
+  fi
 done
-shift || true
-layout_inputs=("$@")
 
 mkdir -p "$results"
 
 digest() {
-  cat "$@" | sha256sum | cut -d' ' -f1
+  if [ $# -eq 0 ]; then
+    echo none
+  else
+    cat "$@" | sha256sum | cut -d' ' -f1
+  fi
 }
 
-synth_now=$(digest "${synth_inputs[@]}")
-layout_now=$(digest "${layout_inputs[@]}")
-synth_then=$(cat "$results/.synth_inputs" 2>/dev/null || true)
-layout_then=$(cat "$results/.layout_inputs" 2>/dev/null || true)
-
-# changed inputs: drop the stages that read them
-if [ "$synth_now" != "$synth_then" ]; then
-  rm -f "$results"/[1-6]_*
-  echo "synthesis inputs changed: results dropped"
-elif [ "$layout_now" != "$layout_then" ]; then
-  rm -f "$results"/[2-6]_*
-  echo "layout inputs changed: results from the floorplan on dropped"
+# STAGE_INPUTS_RECORD=1 records the digests and keeps every result, for
+# when the lists were rearranged but no stage's inputs changed.
+if [ "${STAGE_INPUTS_RECORD:-0}" = 1 ]; then
+  for index in 0 1 2; do
+    digest ${inputs[$index]:-} > "$results/.${groups[$index]}_inputs"
+  done
 fi
 
+# changed inputs: drop the stages that read them
+first_stage=(1 2 4)
+for index in 0 1 2; do
+  now=$(digest ${inputs[$index]:-})
+  then_=$(cat "$results/.${groups[$index]}_inputs" 2>/dev/null || true)
+  if [ "$now" != "$then_" ]; then
+    rm -f "$results"/[${first_stage[$index]}-6]_*
+    echo "${groups[$index]} inputs changed: results from stage ${first_stage[$index]} on dropped"
+    for later in $(seq $index 2); do
+      digest ${inputs[$later]:-} > "$results/.${groups[$later]}_inputs"
+    done
+    break
+  fi
+done
+
 # unchanged inputs: date the kept results after the inputs, stage by stage
-touch "${synth_inputs[@]}" "${layout_inputs[@]}" -d '2000-01-01'
+touch ${inputs[0]:-} ${inputs[1]:-} ${inputs[2]:-} -d '2000-01-01'
 for stage in 1 2 3 4 5 6; do
   for file in "$results"/${stage}_*; do
     [ -e "$file" ] && touch "$file"
   done
   sleep 0.01
 done
-
-echo "$synth_now" > "$results/.synth_inputs"
-echo "$layout_now" > "$results/.layout_inputs"

@@ -1,0 +1,98 @@
+# Top registers brought level after the tree, then the common repair
+
+# Each register root's group is measured at SS, and a buffer goes in front
+# of the root of every group whose mean clock arrival lies more than 10 ps
+# before the latest group's, or before PARTITION_INSERTION_PS after the
+# latest partition clock pin. Sign-off holds the top's registers to 5% of
+# the period around their mean, and the partitions' registers sit about
+# their own insertion behind their clock pins.
+set ::clock_tree_built 1
+read_sdc $::env(PARTITION_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+proc register_group {net} {
+  while {1} {
+    if {[string match clk_register_root_*_out [$net getName]]} {
+      return [$net getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc group_arrivals {} {
+  set sums [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set group [register_group [$clock_pin getNet]]
+    if {$group eq ""} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    dict lappend sums $group $arrival
+  }
+  set means [dict create]
+  dict for {group arrivals} $sums {
+    dict set means $group [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
+}
+
+set partition_arrival 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    set partition_arrival [expr {max($partition_arrival, $arrival)}]
+  }
+}
+set floor [expr {$partition_arrival + $::env(PARTITION_INSERTION_PS)}]
+puts "register balance: latest partition pin [format %.1f $partition_arrival] ps, floor [format %.1f $floor] ps"
+
+for {set round 0} {$round < 40} {incr round} {
+  set means [group_arrivals]
+  set target [expr max($floor, [join [dict values $means] ,])]
+  set added 0
+  dict for {group mean} $means {
+    if {$mean < $target - 10.0} {
+      set root [$block findInst [string range $group 0 end-4]]
+      set input [[$root findITerm A] getNet]
+      set name ${group}_delay_$round
+      set delay [odb::dbInst_create $block $buffer_master $name]
+      set delay_net [odb::dbNet_create $block ${name}_out]
+      $delay_net setSigType CLOCK
+      [$root findITerm A] disconnect
+      [$delay findITerm A] connect $input
+      [$delay findITerm Y] connect $delay_net
+      [$root findITerm A] connect $delay_net
+      $delay setLocation {*}[$root getLocation]
+      $delay setPlacementStatus PLACED
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+dict for {group mean} [group_arrivals] {
+  puts "register balance: $group mean [format %.1f $mean] ps after $round rounds"
+}
+detailed_placement
+
+# common repair
+source $::env(PARTITION_SCRIPTS)/partition_post_cts.tcl
