@@ -88,8 +88,13 @@ synchronous release (two flops), and distributes the result as a synchronous
 reset, registered again at every partition input. The handshake outputs
 ``tx_pl_ready``, ``rx_pl_valid``, ``tx_amp_valid`` (with ``tx_amp_sof``) and
 ``ring_out_valid`` are gated by the asynchronous reset, so they drop in the
-cycle the reset asserts and no port accepts or offers a transfer while the
-logic behind it is in reset. In the same way ``tx_amp_data``,
+cycle the reset asserts, and no port accepts or offers a transfer while the
+logic behind it is in reset. ``tx_amp_valid``, ``tx_amp_sof`` and
+``tx_amp_data`` at the east edge are gated by a second ``rst_n`` synchronizer
+placed beside them, because a gate fed from the west strip, 420 um away,
+missed the output budget. It may release one clk cycle apart from the first
+one, which changes nothing at the ports, because the amplitude registers
+behind it stay cleared for at least 8 cycles after the reset ends. In the same way ``tx_amp_data``,
 ``rx_pl_data`` and ``ring_out_data`` are zero whenever their valid is low.
 Datapath flops have no reset, because no ASAP7 scan flop has an asynchronous
 one, and the reset forces every clock gate open so that gated control flops
@@ -510,6 +515,39 @@ mid channel to each partition's clock pin, with 300 ps of insertion to the
 partition pins and 250 ps inside each partition, against 595 ps in total with
 100 ps of flat skew. All of the top's own clk registers are balanced as one
 group within 40 ps.
+
+Scan and clock trees
+--------------------
+
+Every flop of a partition is swapped for its scan twin (SDFHx1 to x3 of the
+same threshold flavour) right after the floorplan, and after global
+placement the flops are stitched into one chain by nearest neighbour from the
+``scan_in`` pin, ending on ``scan_out`` through a buffer. SDFH has only a QN
+output, so each stage inverts, and a chain of N flops returns its input
+inverted when N is odd. ``scan_en`` drives every SE pin and the clock gates'
+test enable. The top does the same with its own flops: chain 2 continues
+from the dematcher's ``scan_out`` through the top's clk flops, and chain 3
+holds the ring_clk flops. The first stage of each two-flop synchronizer and
+the reset synchronizers' flops (which have an asynchronous reset) stay out
+of the chains. The order of every chain is written to ``scan_chains.txt``
+beside the database.
+
+Each partition's tree is built by the tree builder on M5 estimates, with
+the memories' clock pins taken off first. Left on, the tree builder puts the
+memories on a tree of their own and clocked them 370 ps late in the first
+lane run. After the tree, each memory clock pin joins the leaf of its own
+clock whose nearest flop is closest to it.
+
+At the top, a trunk of BUFx12f and BUFx16f buffers climbs the west strip and
+runs along the mid channel to its middle, where one branch serves each pair
+of lanes (a tap buffer beside each lane's clock pin) and one tap serves the
+dematcher. The top's own registers are split into three groups (west strip,
+west half and east half of the die), each with a root at its registers'
+centroid fed from the middle of the mid channel. The tree builder builds
+below those roots only. After the tree, buffers go in front of the early
+roots until every group's mean arrival is within 10 ps of the latest, and
+not before the latest partition clock pin plus the partitions' own insertion
+(``PARTITION_INSERTION_PS``).
 
 The top grid uses M6 and M7, and each partition uses up to M6 with its supply
 pins on M6. Static IR drop is shared as 1% at the top and 2% in each

@@ -75,10 +75,14 @@ for {set round 0} {$round < 40} {incr round} {
       set delay [odb::dbInst_create $block $buffer_master $name]
       set delay_net [odb::dbNet_create $block ${name}_out]
       $delay_net setSigType CLOCK
+      unset_dont_touch [get_cells [$root getName]]
+      unset_dont_touch [get_nets [$input getName]]
       [$root findITerm A] disconnect
       [$delay findITerm A] connect $input
       [$delay findITerm Y] connect $delay_net
       [$root findITerm A] connect $delay_net
+      set_dont_touch [get_cells [list [$root getName] $name]]
+      set_dont_touch [get_nets [list [$input getName] [$delay_net getName]]]
       $delay setLocation {*}[$root getLocation]
       $delay setPlacementStatus PLACED
       incr added
