@@ -159,7 +159,9 @@ into the macros at the row. A read of entry 0 to 16 first loads the row from
 the macros into the row register, so a read in the middle of assembling a row
 discards it. Entries 17 to 30, address bit 5, copy 6 and a read of entry 31 are unknown
 addresses. Table access
-is refused while run or busy is 1.
+is refused while run or busy is 1. A core reset leaves the row registers'
+contents undefined (the stored rows are kept), so a row that was being
+assembled when ``rst_n`` asserted must be written again before it is stored.
 
 Loading a table is therefore 17 entry writes and one entry-31 write per row,
 32 rows per copy, or once for all copies with copy 7.

@@ -1789,6 +1789,7 @@ module dm_tb;
     logic [29:0] pattern_a [0:16];
     logic [29:0] pattern_b [0:16];
     logic [29:0] pattern_c [0:16];
+    logic [29:0] pattern_d [0:16];
     logic [15:0] unknown [0:7] = '{16'h0004, 16'h0007, 16'h000E, 16'h000F, 16'h0010, 16'h0100, 16'h4000, 16'h7FFF};
     int rows [0:2] = '{0, 13, 31};
     power_up();
@@ -1843,6 +1844,34 @@ module dm_tb;
     register_write(table_address(1, 43, 31), 32'd0, STATUS_DONE);
     check_table_entry(1, 43, 3, pattern_c[3]);
     check_table_entry(1, 43, 16, pattern_c[16]);
+
+    // Row copies through the row register of each table copy. A read loads
+    // row 44, one entry changes and the row is stored at row 45, which is read
+    // back and stored again at row 46. A row register bit that reads back
+    // inverted cancels in a plain write and read, but not in these copies.
+    for (int copy = 0; copy < 6 + no_unroll; copy++) begin
+      int read_entry = random_below(17);
+      int changed_entry = random_below(17);
+      logic [29:0] changed_value = 30'(random_word());
+      for (int entry = 0; entry <= row_entries - 1; entry++) begin
+        pattern_d[entry] = 30'(random_word());
+        register_write(table_address(copy, 44, entry), {2'b00, pattern_d[entry]}, STATUS_DONE);
+      end
+      register_write(table_address(copy, 44, 31), 32'(random_word()), STATUS_DONE);
+
+      check_table_entry(copy, 44, read_entry, pattern_d[read_entry]);
+      register_write(table_address(copy, 45, changed_entry), {2'b00, changed_value}, STATUS_DONE);
+      register_write(table_address(copy, 45, 31), 32'(random_word()), STATUS_DONE);
+      for (int entry = 0; entry <= row_entries - 1; entry++) begin
+        check_table_entry(copy, 45, entry, (entry == changed_entry) ? changed_value : pattern_d[entry]);
+      end
+
+      register_write(table_address(copy, 46, 31), 32'(random_word()), STATUS_DONE);
+      check_table_entry(copy, 46, changed_entry, changed_value);
+      check_table_entry(copy, 46, 16, (changed_entry == 16) ? changed_value : pattern_d[16]);
+      check_table_entry(copy, 44, changed_entry, pattern_d[changed_entry]);
+      check_table_entry(copy, 44, 16, pattern_d[16]);
+    end
 
     register_read(table_address(3, 3, 2) | 16'h0020, STATUS_UNKNOWN, data);
     register_write(table_address(3, 3, 2) | 16'h0020, 32'd9, STATUS_UNKNOWN);
@@ -1998,6 +2027,28 @@ module dm_tb;
       $display("run clear %0d: composition (%0d,%0d), %0d frames", iteration, k0, k1, tx_frames_seen);
     end
     source_gap_percent = 0;
+
+    // run raised again by the message that follows the clearing one, so
+    // frames of complete records may still run out in between
+    for (int iteration = 0; iteration < 3 + no_unroll; iteration++) begin
+      int k0 = 16;
+      int k1 = 16;
+      if (iteration == 1) begin
+        k0 = 1;
+        k1 = 0;
+      end else if (iteration == 2) begin
+        random_composition(k0, k1);
+      end
+      start_traffic(k0, k1, 1'b1);
+      repeat (100 + random_below(300)) @(posedge clk);
+      set_run(1'b0);
+      source_abandon();
+      set_run(1'b1);
+      repeat (300) @(posedge clk);
+      stop_traffic();
+      $display("run toggle %0d: composition (%0d,%0d), %0d frames", iteration, k0, k1, tx_frames_seen);
+    end
+
     start_traffic(16, 16, 1'b1);
     repeat (400) @(posedge clk);
     stop_traffic();

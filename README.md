@@ -28,7 +28,7 @@ views, so every figure that rests on them is an estimate.
 | RX latency | at most 10 clocks | 8 | bench workload and short words; model, `runs/latency` |
 | bench runs | all pass | 12 of 12 | `make bench` |
 | line and branch coverage | 90% | passed | `make bench` |
-| mutants, all modules | 26 of 30 | 29 of 30 | `make bench` |
+| mutants, all modules | 26 of 30 | 30 of 30 | `make bench` |
 | mutants, control logic | 14 of 20 | 16 of 20 | `make bench` |
 | lane placed setup slack (SS) | no worse than -50 ps | +140.4 ps | `make dm_lane-place dm_lane-report`, resized run in `runs/README.rst` |
 | dematcher placed setup slack (SS) | no worse than -50 ps | +77.6 ps | `make dm_dematcher-place dm_dematcher-report`, resized run |
@@ -45,15 +45,36 @@ timing are not measured yet.
 
 ## Known weaknesses
 
-The mutant survivors of the last bench run are answered as follows. An
-inverted output bit of the dematcher's copy B row register (entry 16, bit 9)
-cannot show at any output, because the same register feeds the macros' write
-data and takes their read data, so the inversion cancels; only a row never
-written since power-up would differ, and its contents are undefined. Of the
-control survivors, an always-open table request gate changes nothing
-outside an access, and three more (a lane's index-buffer full flag, the
-unpacker's capture valid, the packer's busy term) were judged unreachable
-from the ports by reading the RTL, which no run has shown.
+The bench kills 30 of 30 mutants over all modules and 16 of 20 in control
+logic (`signoff run signoff/dm_top.toml --only lock,design,bench,coverage,mutants`,
+line coverage 100%, branch coverage 99.1%). The inverted row register bit of
+the dematcher's copy B, which survived before, is now caught by the row
+copies in `test=ring`. Four control survivors remain, none of them visible at
+the ports, as argued below and checked with hand-made mutants and an
+instrumented copy of the RTL that never entered the state where a mutant
+differs.
+
+* A lane's index-buffer full flag matters only if a later frame's entries
+  were in the buffer before the frame boundary takes the loaded set. The
+  next record's first word is accepted at s + 25 - W at the earliest (s is
+  the cycle of the waiting frame's first label) and written 3 cycles later,
+  while the boundary is at s - 2, which leaves 8 cycles at the largest W
+  of 22. Clearing and raising run cannot get round it, because run stays low
+  for at least 102 cycles with the fastest legal ring master.
+* The unpacker's capture valid: a lane whose valid is low gets zero run
+  lengths and no commit, so capturing such a word changes no fill and only
+  clears held bits above the fill, which are masked wherever they are read.
+  The mutant is equivalent.
+* The packer's busy term: the dematcher keeps an exact copy of the packer's
+  fill one cycle ahead, and its busy output already covers it, so dropping
+  the packer's own term changes neither STATUS busy nor a refusal.
+* An always-open table request gate: the captured copy, row, entry and data
+  are used only during the dematcher's own access, while the top holds the
+  table bus stable, and during a core reset the gate is forced open anyway.
+
+The interface does not say what a row register holds after `rst_n`. In the
+RTL a core reset loads every field with the last value on the table bus, so
+a row must be written again after a core reset before it is stored.
 
 ## Tools
 
