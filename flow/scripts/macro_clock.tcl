@@ -2,8 +2,8 @@
 #
 # The tree builder puts memories on a tree of their own, balanced apart from
 # the registers, which clocked them hundreds of ps late. Their clock pins are
-# taken off before the tree is built and joined afterwards to the nearest
-# leaf of their own clock.
+# taken off before the tree is built and joined afterwards to the tree net
+# that clocks them a little ahead of the flops that feed them.
 
 proc macro_clock_detach {} {
   set block [ord::get_db_block]
@@ -24,63 +24,67 @@ proc macro_clock_detach {} {
   puts "macro clock: [llength $::macro_clock_pins] memory clock pins taken off the tree"
 }
 
-# Leaf nets below a clock net, through tree buffers alone: those that reach
-# a flop
-proc macro_clock_leaves {net} {
-  set leaves {}
+# Tree nets below a clock net, through buffers alone, the net itself too
+proc macro_clock_tree_nets {net} {
+  set nets {}
   set pending [list $net]
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set has_flop 0
+    lappend nets $net
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
+      set master [[[$iterm getInst] getMaster] getName]
       if {[string match BUF* $master] || [string match CLKBUF* $master]} {
-        set output [$inst findITerm Y]
+        set output [[$iterm getInst] findITerm Y]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
         }
-      } elseif {[string match SDF* $master] || [string match DFF* $master]} {
-        set has_flop 1
       }
     }
-    if {$has_flop} {
-      lappend leaves $net
-    }
   }
-  return $leaves
+  return $nets
 }
 
-# The leaf whose nearest flop clock pin is closest to a memory clock pin.
-# The tree builder balances gated and free branches, so the flops on that
-# leaf are clocked about when the gated flops that feed the memory are, and
-# the memory's pin joins the leaf's wiring where it is already near.
-proc macro_clock_net {iterm original} {
-  lassign [macro_clock_center $iterm] x y
-  set best ""
-  set best_distance -1
-  foreach leaf [macro_clock_leaves $original] {
-    foreach sink [$leaf getITerms] {
-      if {![$sink isInputSignal]} {
+# The flops that feed a memory's inputs, through up to four gates
+proc macro_clock_feeding_flops {inst} {
+  set flops {}
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+        && [[$iterm getMTerm] getName] ni {clk wclk rclk}} {
+      lappend pending [list [$iterm getNet] 0]
+    }
+  }
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net depth
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
         continue
       }
-      set master [[[$sink getInst] getMaster] getName]
-      if {![string match SDF* $master] && ![string match DFF* $master]} {
-        continue
-      }
-      lassign [macro_clock_center $sink] sink_x sink_y
-      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
+      set source [$driver getInst]
+      if {[$source findITerm CLK] ne "NULL"} {
+        if {![[$source getMaster] isBlock]} {
+          lappend flops $source
+        }
+      } elseif {$depth < 4} {
+        foreach input [$source getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend pending [list [$input getNet] [expr {$depth + 1}]]
+          }
+        }
       }
     }
   }
-  return [list $best $best_distance]
+  return $flops
 }
 
 proc macro_clock_center {iterm} {
@@ -88,6 +92,11 @@ proc macro_clock_center {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Joins each memory clock pin to the tree net whose estimated arrival at the
+# pin comes closest to 10 ps before the mean arrival of the flops that feed
+# the memory, so that the memory's 50 ps input hold time costs few buffers.
+# The estimate is the driver's arrival plus 0.002 ps/um2 of wire, squared
+# over the distance to the net's nearest pin. Needs timing with the tree.
 proc macro_clock_attach {} {
   if {![info exists ::macro_clock_pins]} {
     return
@@ -98,14 +107,50 @@ proc macro_clock_attach {} {
     set inst [$block findInst $inst_name]
     set iterm [$inst findITerm $pin]
     set original [$block findNet $net_name]
-    lassign [macro_clock_net $iterm $original] net distance
-    if {$net eq ""} {
-      # Without a flop leaf below its own clock, the memory goes back on
-      # the root net that it was taken off.
-      set net $original
-      set distance -1
+
+    set arrivals {}
+    foreach flop [macro_clock_feeding_flops $inst] {
+      set arrival [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
+      if {[string is double -strict $arrival]} {
+        lappend arrivals $arrival
+      }
     }
-    $iterm connect $net
-    puts "macro clock: $inst_name/$pin on [$net getName], [format %.1f [expr {$distance / 1000.0}]] um from its nearest flop"
+    if {[llength $arrivals] == 0} {
+      error "macro clock: no clocked flop feeds $inst_name"
+    }
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - 10.0}]
+
+    lassign [macro_clock_center $iterm] x y
+    set best $original
+    set best_cost -1
+    set best_estimate 0
+    foreach net [macro_clock_tree_nets $original] {
+      set driver_arrival 0.0
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          set driver_arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+        }
+      }
+      set distance -1
+      foreach other [$net getITerms] {
+        lassign [macro_clock_center $other] other_x other_y
+        set d [expr {(abs($other_x - $x) + abs($other_y - $y)) / 1000.0}]
+        if {$distance < 0 || $d < $distance} {
+          set distance $d
+        }
+      }
+      if {$distance < 0} {
+        continue
+      }
+      set estimate [expr {$driver_arrival + 0.002 * $distance * $distance}]
+      set cost [expr {abs($estimate - $target)}]
+      if {$best_cost < 0 || $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+        set best_estimate $estimate
+      }
+    }
+    $iterm connect $best
+    puts "macro clock: $inst_name/$pin on [$best getName], estimated [format %.0f $best_estimate] ps against [format %.0f $target] ps"
   }
 }

@@ -1,8 +1,3 @@
-# memories onto the register tree, where they were taken off
-if {[info procs macro_clock_attach] ne ""} {
-  macro_clock_attach
-}
-
 # Timing repair against the built tree
 # Port budgets count from the mean clock arrival at the registers, which only
 # exists once the tree is built, so the constraints are read again first.
@@ -15,7 +10,18 @@ set_propagated_clock [all_clocks]
 # holds it at 0 and the shift mode times it at 10 ns, so setup repair here
 # leaves it alone.
 set_false_path -setup -from [get_ports scan_en]
+
+# chains along the tree's leaves
+source [file join $::env(PARTITION_SCRIPTS) scan_insert.tcl]
+scan_restitch
+
+# memories back onto the tree, which needs the timing above
 estimate_parasitics -placement
+if {[info procs macro_clock_attach] ne ""} {
+  macro_clock_attach
+  estimate_parasitics -placement
+}
+
 repair_timing_helper -setup
 # A hold repair that runs out of buffers leaves the rest to sign-off's
 # report, so that the run goes on to routing.

@@ -26,7 +26,8 @@ proc scan_excluded {inst_name} {
   return 0
 }
 
-# The clock port behind a flop's clock pin, through clock gates
+# The clock port behind a flop's clock pin, through clock gates and tree
+# buffers
 proc scan_clock_root {net} {
   while {1} {
     foreach bterm [$net getBTerms] {
@@ -43,6 +44,9 @@ proc scan_clock_root {net} {
     }
     set inst [$driver getInst]
     set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
     if {$next eq "NULL" || [$next getNet] eq "NULL"} {
       error "scan: clock net [$net getName] is driven by [$inst getName], which has no clock input"
     }
@@ -257,4 +261,149 @@ proc scan_stitch {} {
   if {[dict size $domains] > 0} {
     error "scan: flops on [dict keys $domains] are in no chain"
   }
+}
+
+# Restitch after the clock tree
+# Neighbours on a chain that hang on different branches of the tree see up
+# to 100 ps of skew, which cost thousands of hold buffers on the shift paths.
+# So the chains are stitched again once the tree is built: flop by flop
+# through one leaf net before the nearest flop of the next, with every
+# buffer that the placement put on the old shift nets removed.
+proc scan_restitch {} {
+  set block [ord::get_db_block]
+
+  set domains [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict lappend domains [scan_clock_root [[$inst findITerm CLK] getNet]] $inst
+    }
+  }
+
+  # free every shift input and the chain end buffers
+  set index 0
+  set buffers {}
+  foreach chain [split $::env(SCAN_CHAINS)] {
+    set buffer [$block findInst scan_out_buffer_$index]
+    if {$buffer eq "NULL"} {
+      error "scan: no scan_out_buffer_$index to restitch"
+    }
+    [$buffer findITerm A] disconnect
+    lappend buffers $buffer
+    incr index
+  }
+  dict for {clock flops} $domains {
+    foreach inst $flops {
+      [$inst findITerm SI] disconnect
+    }
+  }
+
+  # buffers left without a load
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] || [lsearch -exact $buffers $inst] >= 0} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      set input [[$inst findITerm A] getNet]
+      if {$output eq "NULL" || [llength [$output getBTerms]] > 0
+          || ($input ne "NULL" && [$input getSigType] eq "CLOCK")} {
+        continue
+      }
+      set loads 0
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set changed 1
+      }
+    }
+  }
+
+  set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+  set index 0
+  foreach chain [split $::env(SCAN_CHAINS)] {
+    lassign [split $chain ,] clock source sink
+    set flops [dict get $domains $clock]
+    set bterm [$block findBTerm $source]
+    if {$bterm ne "NULL"} {
+      set net [$bterm getNet]
+      set box [$bterm getBBox]
+    } else {
+      set slash [string last / $source]
+      set head [[$block findInst [string range $source 0 [expr {$slash - 1}]]] findITerm [string range $source [expr {$slash + 1}] end]]
+      set net [$head getNet]
+      set box [$head getBBox]
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # flops by leaf net
+    set groups [dict create]
+    foreach inst $flops {
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst {*}[$inst getLocation]]
+    }
+
+    set order {}
+    set leaves 0
+    while {[dict size $groups] > 0} {
+      # nearest flop of any leaf, then all of its leaf
+      set best_leaf ""
+      set best_distance -1
+      dict for {leaf entries} $groups {
+        foreach entry $entries {
+          set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best_leaf $leaf
+            set best_distance $distance
+          }
+        }
+      }
+      set remaining [dict get $groups $best_leaf]
+      dict unset groups $best_leaf
+      incr leaves
+      while {[llength $remaining] > 0} {
+        set best 0
+        set best_distance -1
+        set i 0
+        foreach entry $remaining {
+          set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best $i
+            set best_distance $distance
+          }
+          incr i
+        }
+        lassign [lindex $remaining $best] inst x y
+        lappend order $inst
+        set remaining [lreplace $remaining $best $best]
+      }
+    }
+
+    foreach inst $order {
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+    set buffer [lindex $buffers $index]
+    [$buffer findITerm A] connect $net
+    $buffer setLocation {*}[[lindex $order end] getLocation]
+    $buffer setPlacementStatus PLACED
+
+    puts $report "chain $sink clock $clock source $source sink $sink length [llength $order]"
+    foreach inst $order {
+      puts $report "  [$inst getName]"
+    }
+    puts "scan: chain $index restitched on $clock, [llength $order] flops over $leaves leaf nets"
+    incr index
+  }
+  close $report
+  puts "scan: $removed buffers of the old shift nets removed"
 }
