@@ -22,7 +22,7 @@ partition_rtl = rtl/dm_pkg.sv rtl/dm_clock_gate.sv rtl/dm_index_buffer.sv rtl/dm
 PARTITION_LAYOUT_SCRIPTS := $(addprefix flow/scripts/, partition_pdn.tcl partition_place_repair.tcl \
   partition_util.tcl scan_insert.tcl scan_swap_hook.tcl scan_stitch_hook.tcl)
 PARTITION_CTS_SCRIPTS := $(addprefix flow/scripts/, partition_pre_cts.tcl partition_post_cts.tcl \
-  macro_clock.tcl)
+  macro_clock.tcl clock_balance.tcl)
 
 # results folder, then synthesis, layout and clock tree inputs
 partition_inputs = $(call partition_results,$(1)) \

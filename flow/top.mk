@@ -38,7 +38,7 @@ TOP_INPUTS = $(TOP_RESULTS) \
 	  flow/dm_top/place_repair.tcl constraints/dm_top.func.sdc \
 	  $(addprefix flow/scripts/,scan_insert.tcl scan_swap_hook.tcl scan_stitch_hook.tcl) -- \
 	  flow/dm_top/pre_cts.tcl flow/dm_top/clock_trunk.tcl flow/dm_top/post_cts.tcl \
-	  $(addprefix flow/scripts/,partition_post_cts.tcl macro_clock.tcl)
+	  $(addprefix flow/scripts/,partition_post_cts.tcl macro_clock.tcl clock_balance.tcl)
 
 # The database holds the partitions' LEFs and the later stages time with
 # their Liberty, but the stage guard above dates every kept result after the

@@ -15,9 +15,12 @@ set_false_path -setup -from [get_ports scan_en]
 source [file join $::env(PARTITION_SCRIPTS) scan_insert.tcl]
 scan_restitch
 
-# memories back onto the tree, which needs the timing above
+# clock groups level, then the memories back onto the tree, both of which
+# need the timing above
 estimate_parasitics -placement
 if {[info procs macro_clock_attach] ne ""} {
+  source [file join $::env(PARTITION_SCRIPTS) clock_balance.tcl]
+  clock_balance_groups
   macro_clock_attach
   estimate_parasitics -placement
 }
