@@ -8,7 +8,7 @@ all: test
 
 include flow/partitions.mk
 include flow/top.mk
--include checks/scan_reset.mk
+include checks/scan_reset.mk
 -include checks/timing.mk
 
 cases:
@@ -20,7 +20,7 @@ model-check:
 bench:
 	signoff run signoff/dm_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-test: model-check bench ci-flow early
+test: model-check reset-xcheck reset-xcheck-bad bench ci-flow early
 
 clean:
 	rm -rf build/*
