@@ -3,9 +3,10 @@
 # The tree builder balances the branches behind clock gates against the free
 # ones only coarsely, and in the lane one engine gate's flops came 80 ps
 # after the rest, which cost thousands of hold buffers. Every flop belongs to
-# the gate that clocks it, or, when free, to its leaf buffer. A buffer goes
-# in front of that gate or leaf buffer while its group's mean arrival at SS
-# lies more than 10 ps before the latest group's.
+# the gate that clocks it, or, when free, to its leaf buffer. While a
+# group's mean arrival at SS lies more than 10 ps before the latest group's,
+# a buffer goes in front of its gate, or behind its leaf buffer for its free
+# flops alone, so that no group moves another.
 
 proc clock_group_head {net} {
   set leaf_driver ""
@@ -73,18 +74,35 @@ proc clock_balance_groups {} {
         continue
       }
       set inst [$block findInst $head]
-      set pin [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
-      set input [$pin getNet]
       set name clock_balance_${round}_$inserted
       set delay [odb::dbInst_create $block $master $name]
       set delay_net [odb::dbNet_create $block ${name}_out]
       $delay_net setSigType CLOCK
-      $pin disconnect
-      [$delay findITerm A] connect $input
       [$delay findITerm Y] connect $delay_net
-      $pin connect $delay_net
       $delay setLocation {*}[$inst getLocation]
       $delay setPlacementStatus PLACED
+      if {[$inst findITerm CLK] ne "NULL"} {
+        # a gate: the buffer goes in front of its clock pin
+        set pin [$inst findITerm CLK]
+        set input [$pin getNet]
+        $pin disconnect
+        [$delay findITerm A] connect $input
+        $pin connect $delay_net
+      } else {
+        # a leaf buffer: the buffer goes behind it and takes over its free
+        # flops, so that gates on the same leaf keep their timing
+        set leaf [[$inst findITerm Y] getNet]
+        [$delay findITerm A] connect $leaf
+        foreach iterm [$leaf getITerms] {
+          set load [$iterm getInst]
+          set load_master [[$load getMaster] getName]
+          if {[$iterm isInputSignal] && $load ne $delay
+              && ([string match SDFH* $load_master] || [string match DFF* $load_master])} {
+            $iterm disconnect
+            $iterm connect $delay_net
+          }
+        }
+      }
       incr added
       incr inserted
     }

@@ -50,7 +50,7 @@ proc macro_clock_tree_nets {net} {
 
 # The flops that feed a memory's inputs, through up to four gates
 proc macro_clock_feeding_flops {inst} {
-  set flops {}
+  set flops [dict create]
   set pending {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
@@ -59,9 +59,8 @@ proc macro_clock_feeding_flops {inst} {
     }
   }
   set seen [dict create]
-  while {[llength $pending] > 0} {
-    lassign [lindex $pending 0] net depth
-    set pending [lrange $pending 1 end]
+  for {set next 0} {$next < [llength $pending]} {incr next} {
+    lassign [lindex $pending $next] net depth
     if {[dict exists $seen [$net getName]]} {
       continue
     }
@@ -71,10 +70,11 @@ proc macro_clock_feeding_flops {inst} {
         continue
       }
       set source [$driver getInst]
+      if {[[$source getMaster] isBlock]} {
+        continue
+      }
       if {[$source findITerm CLK] ne "NULL"} {
-        if {![[$source getMaster] isBlock]} {
-          lappend flops $source
-        }
+        dict set flops [$source getName] $source
       } elseif {$depth < 4} {
         foreach input [$source getITerms] {
           if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
@@ -84,7 +84,7 @@ proc macro_clock_feeding_flops {inst} {
       }
     }
   }
-  return $flops
+  return [dict values $flops]
 }
 
 proc macro_clock_center {iterm} {
@@ -96,7 +96,9 @@ proc macro_clock_center {iterm} {
 # pin comes closest to 10 ps before the mean arrival of the flops that feed
 # the memory, so that the memory's 50 ps input hold time costs few buffers.
 # The estimate is the driver's arrival plus 0.002 ps/um2 of wire, squared
-# over the distance to the net's nearest pin. Needs timing with the tree.
+# over the distance from the driver. Only nets driven by the tree builder's
+# BUFx24 are taken, since a weak driver on a long wire to a memory gave
+# 217 ps. Needs timing with the tree.
 proc macro_clock_attach {} {
   if {![info exists ::macro_clock_pins]} {
     return
@@ -125,23 +127,19 @@ proc macro_clock_attach {} {
     set best_cost -1
     set best_estimate 0
     foreach net [macro_clock_tree_nets $original] {
-      set driver_arrival 0.0
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} {
-          set driver_arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+      # only nets that the tree builder drives with its own strong buffers
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
         }
       }
-      set distance -1
-      foreach other [$net getITerms] {
-        lassign [macro_clock_center $other] other_x other_y
-        set d [expr {(abs($other_x - $x) + abs($other_y - $y)) / 1000.0}]
-        if {$distance < 0 || $d < $distance} {
-          set distance $d
-        }
-      }
-      if {$distance < 0} {
+      if {$driver eq "" || ![string match BUFx24* [[[$driver getInst] getMaster] getName]]} {
         continue
       }
+      set driver_arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+      lassign [macro_clock_center $driver] driver_x driver_y
+      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
       set estimate [expr {$driver_arrival + 0.002 * $distance * $distance}]
       set cost [expr {abs($estimate - $target)}]
       if {$best_cost < 0 || $cost < $best_cost} {

@@ -15,14 +15,15 @@ set_false_path -setup -from [get_ports scan_en]
 source [file join $::env(PARTITION_SCRIPTS) scan_insert.tcl]
 scan_restitch
 
-# clock groups level, then the memories back onto the tree, both of which
-# need the timing above
+# memories back onto the tree, then the clock groups level, both of which
+# need the timing above. The groups only move later, so the memories end up
+# ahead of the flops that feed them.
 estimate_parasitics -placement
 if {[info procs macro_clock_attach] ne ""} {
-  source [file join $::env(PARTITION_SCRIPTS) clock_balance.tcl]
-  clock_balance_groups
   macro_clock_attach
   estimate_parasitics -placement
+  source [file join $::env(PARTITION_SCRIPTS) clock_balance.tcl]
+  clock_balance_groups
 }
 
 repair_timing_helper -setup
