@@ -6,10 +6,13 @@ PARTITION_THREADS ?= 4
 
 include flow/partition_cells.mk
 
+# Hold is repaired on the routed database (HOLD_REPAIR=eco), so the repair
+# after global route, which would repair hold too, is skipped.
 partition_flow = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1) \
   NUM_CORES=$(PARTITION_THREADS) \
+  HOLD_REPAIR=eco SKIP_INCREMENTAL_REPAIR=1 \
   DONT_USE_CELLS='$(PARTITION_DONT_USE)'
 
 partition_results = build/$(1)/results/asap7/$(1)/base

@@ -2,8 +2,7 @@
 
 # Each register root's group is measured at SS, and a buffer goes in front
 # of the root of every group whose mean clock arrival lies more than 10 ps
-# before the latest group's, or before PARTITION_INSERTION_PS after the
-# latest partition clock pin. Sign-off holds the top's registers to 5% of
+# before the latest group's, or before the latest partition's registers. Sign-off holds the top's registers to 5% of
 # the period around their mean, and the partitions' registers sit about
 # their own insertion behind their clock pins.
 set ::clock_tree_built 1
@@ -53,15 +52,23 @@ proc group_arrivals {} {
   return $means
 }
 
-set partition_arrival 0.0
+# PARTITION_INSERTION_PS gives each partition's mean register arrival
+# behind its clock pin, as MASTER=PS pairs.
+set insertion [dict create]
+foreach pair $::env(PARTITION_INSERTION_PS) {
+  lassign [split $pair =] master value
+  dict set insertion $master $value
+}
+set floor 0.0
 foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
     set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-    set partition_arrival [expr {max($partition_arrival, $arrival)}]
+    set inside [expr {[dict exists $insertion $master] ? [dict get $insertion $master] : 0.0}]
+    set floor [expr {max($floor, $arrival + $inside)}]
+    puts "register balance: [$inst getName] clock pin at [format %.1f $arrival] ps, its registers at about [format %.1f [expr {$arrival + $inside}]] ps"
   }
 }
-set floor [expr {$partition_arrival + $::env(PARTITION_INSERTION_PS)}]
-puts "register balance: latest partition pin [format %.1f $partition_arrival] ps, floor [format %.1f $floor] ps"
 
 for {set round 0} {$round < 40} {incr round} {
   set means [group_arrivals]

@@ -65,9 +65,11 @@ proc clock_balance_groups {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
   set inserted 0
+  # The target stays the latest mean before any buffer, because a gate
+  # behind another gate moves with it.
+  set latest [expr max([join [dict values [clock_group_means]] ,])]
   for {set round 0} {$round < 12} {incr round} {
     set means [clock_group_means]
-    set latest [expr max([join [dict values $means] ,])]
     set added 0
     dict for {head mean} $means {
       if {$mean >= $latest - 10.0} {

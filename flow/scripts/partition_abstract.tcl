@@ -37,10 +37,14 @@ load_design $::env(ABSTRACT_STAGE).odb ${design}_abstract.sdc
 
 # A placed partition has no clock tree yet, so its view is taken with an
 # ideal clock and the top allows for the partition's own insertion in its
-# clock budget. A routed one is read with its parasitics and its tree, so
-# every arc of the view carries the insertion from the clock pin.
+# clock budget. From the tree on the view is taken with the tree, so every
+# arc carries the insertion from the clock pin, and a routed one is read
+# with its extracted parasitics.
 if {$::env(ABSTRACT_STAGE) eq "6_final"} {
   read_spef $results/6_final.spef
+  set_propagated_clock [all_clocks]
+} elseif {[string match {[45]_*} $::env(ABSTRACT_STAGE)]} {
+  estimate_parasitics -placement
   set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
