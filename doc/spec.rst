@@ -533,10 +533,19 @@ of the chains. The order of every chain is written to ``scan_chains.txt``
 beside the database.
 
 Each partition's tree is built by the tree builder on M5 estimates, with
+repeaters every 60 um and clusters of at most 20 sinks within 30 um, and with
 the memories' clock pins taken off first. Left on, the tree builder puts the
 memories on a tree of their own and clocked them 370 ps late in the first
-lane run. After the tree, each memory clock pin joins the leaf of its own
-clock whose nearest flop is closest to it.
+lane run. After the tree three steps follow. The chains are stitched again,
+one leaf net at a time, so that neighbours on a chain share a leaf. Each
+memory clock pin joins the free leaf (one without a clock gate) whose driver
+is nearest. Then the clock groups are levelled: a group is the set of flops
+behind one clock gate, or on one free leaf, and a buffer goes in front of the
+gate, or behind the leaf buffer for its flops alone, while the group's mean
+arrival at SS lies more than 10 ps before the latest group's. The tree
+builder balances gated against free branches only coarsely, and in the lane
+one engine gate's flops came 80 ps after the rest. Hold is repaired on the
+routed database, not after the tree.
 
 At the top, a trunk of BUFx12f and BUFx16f buffers climbs the west strip and
 runs along the mid channel to its middle, where one branch serves each pair

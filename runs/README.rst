@@ -23,6 +23,13 @@ dm_dematcher resized, drain in the middle           placed       +94.0     0    
 dm_dematcher resized, drain in the middle           global route -         -         -           6187     not run as placed; reverted
 dm_top       trial, abstracts of the first size     global route +16.2     0         not judged  0        not run 8,104 own cells, 419.04 x 209.52 um
 dm_top       resized, abstracts of the resized runs global route -4.6      -21.7     not judged  0        not run 8,128 own cells, 429.84 x 214.92 um
+dm_lane      scan, stock tree, first route          detailed     -         -         -           0        7458    19,354 cells, 1,316 hold buffers; stopped after 3 passes
+dm_lane      scan, levelled tree, no hold repair    clock tree   +102.6    0         -179.7      -        -       hold left for the routed database
+dm_dematcher scan, stock tree                       clock tree   -155.3    -         -480.4      -        -       word buffers' clock on a 740 ps wire
+dm_dematcher scan, levelled tree, no hold repair    clock tree   +8.6      0         -102.4      -        -       hold left for the routed database
+dm_top       placed partition views, one root       clock tree   -93.2     -         not judged  -        -       top registers 341 to 513 ps
+dm_top       placed partition views, 3 roots        clock tree   -5.3      -61.8     +10.0       -        -       groups 538 to 548 ps, 223 hold buffers
+dm_top       tree views of the partitions           clock tree   -47.1     -3122.6   +10.4       -        -       groups 658 to 664 ps, 404 hold buffers
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against

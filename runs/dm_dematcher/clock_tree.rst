@@ -1,0 +1,42 @@
+dm_dematcher: scan and clock tree
+=================================
+
+The swap after the floorplan turned all 4,114 flops into SDFHx1, stitched
+into one chain after global placement. A soft placement blockage now keeps
+logic out of the 16 um strip above copy A's east macro, where the global
+route overflowed before (``placement.rst``). A hard one covered the well
+taps of those rows, and detailed placement stopped on them:
+
+::
+
+  [WARNING DPL-0004] Placed in rows check failed (29).
+  [ERROR DPL-0033] detailed placement checks failed.
+
+Trees
+-----
+
+Timing is at SS for setup and FF for hold, from placement parasitics.
+
+=================================== ========= ========= ================ ===============================
+tree                                setup ps  hold ps   hold buffers     what it showed
+=================================== ========= ========= ================ ===============================
+stock tree, memories on the gates'  -155.3    -480.4    1,320            word buffers' clock on a 740 ps
+input net                                                                wire; one net driving eleven
+                                                                         leaf buffers 150 um apart
+repeaters every 60 um, clusters of  -57.2     -57.2     8,535, stopped   tree 296 to 402 ps, memories
+20 within 30 um                                         (RSZ-0060)       364 to 418 ps
+same, groups levelled with a        -         -         -                runaway: means 510 to 723 ps
+moving target                                                            after 1,201 buffers
+free leaf, fixed balance target,    +8.6      -102.4    none             committed flow
+hold left for the routed database
+=================================== ========= ========= ================ ===============================
+
+With the stock settings, ``clknet_1_0_0_clk_regs`` drove eleven leaf
+buffers from x = 25 to 174 um, and its far leaves came about 200 ps after
+its near ones. Repeaters every 60 um and smaller clusters took the flops to
+296 to 402 ps. Levelling the clock groups against a target that was measured
+again in each round ran away, because a gate behind another gate moves with
+it. With the target fixed before the first buffer, 215 buffers brought the
+104 groups to means of 381 to 416 ps. The setup figures above include
+``scan_en`` into every SE pin, which the flow now leaves to sign-off's shift
+mode (a setup-only false path in the flow, not in sign-off's constraints).
