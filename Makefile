@@ -9,7 +9,7 @@ all: test
 include flow/partitions.mk
 include flow/top.mk
 include checks/scan_reset.mk
--include checks/timing.mk
+include checks/timing.mk
 
 cases:
 	python3 model/make_cases.py

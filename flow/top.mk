@@ -20,6 +20,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   WORK_HOME=$(CURDIR)/$(TOP_WORK) \
   LANE_VIEWS=$(LANE_VIEWS) DEMATCHER_VIEWS=$(DEMATCHER_VIEWS) \
   NUM_CORES=$(THREADS) \
+  ADDITIONAL_GDS="$(LANE_VIEWS)/6_final.gds $(DEMATCHER_VIEWS)/6_final.gds" \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 # The netlist needs no partition view, the database does. The stage guard

@@ -166,6 +166,8 @@ puts "clock trunk: [llength $::trunk_buffers] buffers, [llength $partition_pins]
 # root and on ring_clk, and nothing else is rebuffered. The trunk buffers
 # keep the netlist source type, because the tree builder skips a net whose
 # driver is a buffer of its own list marked as timing.
+# Supplies first, since global_connect passes over dont_touch cells.
+global_connect
 foreach name $::trunk_buffers {
   set_dont_touch [get_cells $name]
   if {[lsearch -exact [lmap net $register_nets {$net getName}] ${name}_out] < 0} {

@@ -88,6 +88,7 @@ for {set round 0} {$round < 40} {incr round} {
       [$delay findITerm A] connect $input
       [$delay findITerm Y] connect $delay_net
       [$root findITerm A] connect $delay_net
+      global_connect
       set_dont_touch [get_cells [list [$root getName] $name]]
       set_dont_touch [get_nets [list [$input getName] [$delay_net getName]]]
       $delay setLocation {*}[$root getLocation]
@@ -103,6 +104,7 @@ for {set round 0} {$round < 40} {incr round} {
 dict for {group mean} [group_arrivals] {
   puts "register balance: $group mean [format %.1f $mean] ps after $round rounds"
 }
+global_connect
 detailed_placement
 
 # common repair

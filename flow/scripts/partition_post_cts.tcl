@@ -37,6 +37,8 @@ if {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR) ne "eco"} {
     puts "post-CTS hold repair stopped: $message"
   }
 }
+# supplies of every buffer added above
+global_connect
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

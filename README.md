@@ -11,12 +11,14 @@ what is seen at its ports and registers in `doc/interface.rst`.
 
 ![Top level, placed](runs/dm_top/placement.png)
 
-The design is not signed off. It has reached placement at every level (the
-top on abstracts of the placed partitions, with ideal clocks); clock trees,
-routing, scan insertion and the full sign-off run are still to come. Timing
-figures below are placement or global-route estimates at SS with the 5%
-derates and 30 ps of setup uncertainty, and the memories have typical-only
-views, so every figure that rests on them is an estimate.
+The design is not signed off. Every level now has full scan, its own clock
+tree scripts and a clock tree; the top and the lane are routed; the
+dematcher's global route overflows and it has no routed database yet. The
+partitions' hold repair is left for a repair on the routed database, which
+has not run. Timing figures are at SS (setup) and FF (hold) with the 5%
+derates and 30 / 8 ps of uncertainty, and the memories have typical-only
+views, so every figure that rests on them is an estimate. The runs are in
+`runs/README.rst`.
 
 ## Targets and results
 
@@ -27,21 +29,28 @@ views, so every figure that rests on them is an estimate.
 | TX latency | at most 9 clocks | 8 | bench workload and short words; model, `runs/latency` |
 | RX latency | at most 10 clocks | 8 | bench workload and short words; model, `runs/latency` |
 | bench runs | all pass | 12 of 12 | `make bench` |
-| line and branch coverage | 90% | passed | `make bench` |
+| line and branch coverage | 90% | lines 100%, branches 99.1% | `make bench` |
 | mutants, all modules | 26 of 30 | 30 of 30 | `make bench` |
 | mutants, control logic | 14 of 20 | 16 of 20 | `make bench` |
-| lane placed setup slack (SS) | no worse than -50 ps | +140.4 ps | `make dm_lane-place dm_lane-report`, resized run in `runs/README.rst` |
-| dematcher placed setup slack (SS) | no worse than -50 ps | +77.6 ps | `make dm_dematcher-place dm_dematcher-report`, resized run |
-| top setup slack (SS), global route | no worse than -50 ps | -4.6 ps (TNS -21.7 ps) | `make top-groute`, resized run in `runs/dm_top` |
-| global route overflow | 0 | top 0 (mid channel at most 191 of 393 tracks), lane 0, dematcher 212 in one spot | `make top-groute`, `make NAME-congestion` |
+| four-state reset simulation | no control output unknown after reset | passes; fails on an RTL copy without the run reset | `make reset-xcheck reset-xcheck-bad` |
+| scan chains | one per partition, four at the top | lane 1,350 flops, dematcher 4,114, top chain 2 990 and chain 3 145 of its own | `flow/scripts/scan_insert.tcl`, `scan_chains.txt` beside each database |
+| scan shift simulation | every chain, final netlist | not run on the final netlists; passes on the lane's and the top's tree-stage netlists | `make scan-shift-NAME`, `make scan-shift-bad` |
+| lane setup slack after the tree (SS) | no worse than -50 ps | +102.6 ps | `make dm_lane-cts`, `runs/dm_lane/clock_tree.rst` |
+| lane hold slack after the tree (FF) | no worse than 0 | -179.7 ps, not repaired | same |
+| dematcher setup / hold after the tree | as above | +8.6 ps / -102.4 ps, hold not repaired | `runs/dm_dematcher/clock_tree.rst` |
+| top setup slack after the tree (SS) | no worse than -50 ps | -47.1 ps (TNS -3,122.6 ps) on the partitions' tree views | `runs/dm_top/clock_tree.rst` |
+| flat clock insertion | at most 595 ps | about 660 ps at the top's registers, 637 to 710 ps at the partitions' (estimate at the tree stage) | `runs/dm_top/clock_tree.rst` |
+| top's own registers | within 40 ps | group means 658 to 664 ps | same |
+| global route overflow | 0 | top 0, lane 0, dematcher 2,362 (1,518 on M6, 707 on M4) | `runs/README.rst` |
+| detailed route violations | 0 | top 0; lane see `runs/README.rst`; dematcher not routed | `make top-final`, `make dm_lane-final` |
 | outline | 2:1 | 429.84 x 214.92 um, 2.000 | `make top-floorplan-check` |
-| partition utilization | 46% | lane 44.0% (listed in `signoff/pending`), dematcher 45.4% | `make top-floorplan-check` |
+| partition utilization | 46% | lane 44.0% (listed in `signoff/pending`), dematcher 45.4% (placed) | `make top-floorplan-check` |
 | channels | at most 12 um | 11.664, 11.232, 10.8 um | `make top-floorplan-check` |
-| SLVT share | at most 35% | lane 26.8%, dematcher 30.4% (placed) | `make NAME-report` |
+| SLVT share | at most 35% | lane 26.8%, dematcher 30.4% (placed) | `make NAME-report`; `make vt-check` on the routed levels |
 | cells (first synthesis) | about 114,000 | 115,290 at LANE_PAIRS = 3 | `runs/cell_counts.rst` |
 
-Figures for the clock tree, routing, IR drop, DRC, LVS and the sign-off
-timing are not measured yet.
+IR drop, DRC, LVS and the full sign-off of every level have not passed;
+what ran is listed in the closing section of `runs/README.rst`.
 
 ## Known weaknesses
 
@@ -80,7 +89,7 @@ a row must be written again after a core reset before it is stored.
 
 The project needs the `signoff` command installed on this machine, which is
 its sign-off, together with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
-`read_slang`, OpenROAD, Verilator and Python 3. Only `SIGNOFF PASS` from
+`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog and Python 3. Only `SIGNOFF PASS` from
 `signoff` counts as signed off. Known misses are listed in `signoff/pending`
 and `tb/pending`.
 
@@ -90,19 +99,26 @@ The test command, which `.ci/run` calls, is
 
     make test
 
-It runs the reference model's self-test, the bench with coverage and mutants
+It runs the reference model's self-test, the four-state reset simulation
+(and its failing case), the bench with coverage and mutants
 (`signoff run signoff/dm_top.toml --only lock,design,bench,coverage,mutants`),
 the lane through global placement with early sign-off, and early sign-off of
-the dematcher and the top. Each stage of the flow has its own target:
+the dematcher and the top. `make layout` builds every level from synthesis to
+GDS (partitions, their views, then the top), and `make signoff-NAME` runs the
+full sign-off of one level. Each stage of the flow has its own target:
 
 | target | what it does |
 |---|---|
 | `make cases` | test inputs in `tests/cases` from the reference model |
-| `make NAME-synth`, `-floorplan`, `-gpl`, `-place`, `-cts` | partition stages (NAME is `dm_lane` or `dm_dematcher`) |
+| `make NAME-synth`, `-floorplan`, `-gpl`, `-place`, `-cts`, `-route`, `-final` | partition stages (NAME is `dm_lane` or `dm_dematcher`) |
+| `make NAME-record`, `make top-record` | take down the stage guard's digests after its lists were rearranged, keeping the results |
 | `make NAME-report` | slack, area, worst paths and a picture of a partition |
 | `make NAME-congestion` | global route of a placed partition, its overflow and congestion map |
 | `make NAME-abstract` | a partition's LEF and Liberty views, one corner per session |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-groute` | top stages on the partitions' views |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-groute`, `top-cts`, `top-route`, `top-final` | top stages on the partitions' views |
+| `make scan-shift-NAME`, `scan-shift-bad` | scan shift simulation of a level's final netlist, and its failing case |
+| `make reset-xcheck`, `reset-xcheck-bad` | four-state reset simulation of the RTL, and its failing case |
+| `make vt-check`, `vt-check-bad` | SLVT share of every routed level, and its failing case |
 | `make top-floorplan-check` | outline ratio, partition utilization and channel widths |
 | `make early` | early sign-off of every level |
 
