@@ -40,3 +40,28 @@ it. With the target fixed before the first buffer, 215 buffers brought the
 104 groups to means of 381 to 416 ps. The setup figures above include
 ``scan_en`` into every SE pin, which the flow now leaves to sign-off's shift
 mode (a setup-only false path in the flow, not in sign-off's constraints).
+
+Global route after the tree
+---------------------------
+
+The global route of the levelled tree (the committed flow, with 215 balance
+buffers and no hold repair) did not clear its overflow in 30 extra
+iterations, nor in 30 more with the clock tree's non-default rules taken
+off. A run with ``-allow_congestion`` and five extra iterations took 15.8
+minutes on 8 threads and stopped in the flow's incremental route after
+power recovery:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              530436        265704           50.09%             2 /  0 / 106
+  M4              509072        238493           46.85%             3 /  0 / 707
+  M6              417334        174004           41.69%             2 /  0 / 1518
+  Total          2577133       1041131           40.40%             8 /  4 / 2362
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+That is ten times the 212 overflows of the placement without scan and tree,
+and most of it is on the horizontal layers M4 and M6, which carry the long
+east-west nets of a 407 um strip and lose 26% and 32% of their tracks to the
+grid. The dematcher has no routed database, no GDS and no sign-off run in
+this session.
