@@ -544,8 +544,8 @@ behind one clock gate, or on one free leaf, and a buffer goes in front of the
 gate, or behind the leaf buffer for its flops alone, while the group's mean
 arrival at SS lies more than 10 ps before the latest group's. The tree
 builder balances gated against free branches only coarsely, and in the lane
-one engine gate's flops came 80 ps after the rest. Hold is repaired on the
-routed database, not after the tree.
+one engine gate's flops came 80 ps after the rest. Hold in the partitions
+is left for a repair on the routed database rather than after the tree.
 
 At the top, a trunk of BUFx12f and BUFx16f buffers climbs the west strip and
 runs along the mid channel to its middle, where one branch serves each pair

@@ -54,6 +54,28 @@ what ran is listed in the closing section of `runs/README.rst`.
 
 ## Known weaknesses
 
+These are open after the first pass through the flow:
+
+* The dematcher does not route: its global route after the clock tree ends
+  with 2,362 overflows, mostly on M4 and M6 (`runs/dm_dematcher`). It has
+  no GDS and no sign-off run, and so the top has no complete GDS either.
+* The lane's detailed route was stopped after two passes with 8,318
+  markers, crowded in the engine area (`runs/dm_lane/route.rst`), which
+  leaves 167 shorts for sign-off's trace.
+* The partitions' hold is not repaired (lane -145 ps at SS on the memories'
+  inputs in sign-off). The lanes' memories hang on a free leaf 121 um away,
+  because every leaf near them is behind a clock gate.
+* Clock insertion is over budget everywhere: the trunk reaches the lane pins
+  at 312 ps (budget 300), the partitions add 325 to 400 ps (budget 250), and
+  flat insertion reaches 705 ps against 595 (`runs/flat_timing`).
+* The top's `tx_pl_valid` capture path still misses setup by about 29 ps in
+  flat timing.
+* The partition views that the top was built on come from the partitions'
+  clock tree stage, not from routed databases.
+* Only the lane has had a sign-off run; the top's and the dematcher's full
+  runs have not been made.
+* The RTL is not frozen, because these reports still ask for changes.
+
 The bench kills 30 of 30 mutants over all modules and 16 of 20 in control
 logic (`signoff run signoff/dm_top.toml --only lock,design,bench,coverage,mutants`,
 line coverage 100%, branch coverage 99.1%). The inverted row register bit of
