@@ -30,9 +30,14 @@ dm_dematcher scan, levelled tree, no hold repair    clock tree   +8.6      0    
 dm_top       placed partition views, one root       clock tree   -93.2     -         not judged  -        -       top registers 341 to 513 ps
 dm_top       placed partition views, 3 roots        clock tree   -5.3      -61.8     +10.0       -        -       groups 538 to 548 ps, 223 hold buffers
 dm_top       tree views of the partitions           clock tree   -47.1     -3122.6   +10.4       -        -       groups 658 to 664 ps, 404 hold buffers
+dm_lane      levelled tree, two router passes       routed       -64.4     -259.5    -145.5      0        8318    16,107 cells, 45.5%; sign-off run
+dm_dematcher levelled tree                          global route -         -         -           2362     -       not routed (GRT-0116)
+dm_top       tree views, first route                routed       -         -         -           0        0       128 trunk supply pins open; GDS merge waits
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against
 the specification's 46%. The top's hold is not judged before its clock tree,
 because the partitions' views are taken with an ideal clock. The partitions'
-global routes were run for congestion only and not timed (a dash).
+global routes were run for congestion only and not timed (a dash). The
+routed lane's setup is the flow's final report, and its hold (SS) is
+sign-off's.

@@ -35,3 +35,29 @@ fifteen buffers in front of each root took the top's registers to 658 to
 flat insertion is over the 595 ps limit at every level: about 312 ps to a
 partition pin plus the partition's own 325 to 400 ps. The trunk and the
 partitions' trees both need to come down before the top can close.
+
+First route
+-----------
+
+The top on the partitions' tree views routed with no marker left after five
+router passes (2,881, 354, 197, 5 and 0). Its final stage then stopped in
+the GDS merge, because the partitions have no GDS in the top's flow:
+
+::
+
+  [ERROR] LEF Cell 'dm_dematcher' has no matching GDS/OAS cell. Cell will be empty.
+  [ERROR] LEF Cell 'dm_lane' has no matching GDS/OAS cell. Cell will be empty.
+
+The top's flow now passes both partitions' ``6_final.gds`` to the merge.
+A sign-off run on that database stopped early, with ``grid`` failing on 128
+supply pins of the trunk and balance buffers, which ``global_connect``
+passes over once they are dont_touch:
+
+::
+
+  fail pins: 128 supply pins are on no net of their kind (global_connect ties cells that were added late): clk_tap_u_dematcher/VDD, ...
+
+The trunk script and the balance step now connect the supplies before they
+mark the buffers dont_touch. The top was rerun from the clock tree with that
+fix and was still in detailed route when the session ended. Flat timing was
+run on the first routed top (``runs/flat_timing``).
