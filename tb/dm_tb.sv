@@ -33,9 +33,9 @@ module dm_tb;
 
   // design ports
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic ring_clk = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic ring_rst_n = 1'b1;
   logic [31:0] tx_pl_data = '0;
   logic tx_pl_valid = 1'b0;
   wire tx_pl_ready;
@@ -1374,6 +1374,9 @@ module dm_tb;
 
   // Both resets are held at start, released apart, and the block identifies itself.
   task automatic power_up();
+    // Both resets start high and fall 1 ps in, because the asynchronous
+    // reset models of a netlist act only on an edge.
+    #0.001;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     repeat (3) @(posedge clk);
