@@ -70,7 +70,14 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # placement
-export PLACE_DENSITY = 0.62
+# At a target density of 0.62 the engines packed to 69% in 5 um bins while
+# the cells fill a quarter of the free core, and the router's markers
+# stayed in the engine area after two passes. The lower target spreads them.
+export PLACE_DENSITY = 0.45
+# One free site beside every cell, because most of the router's markers
+# were end-of-line and spacing rules between neighbouring cells' pins on M2.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(SCRIPT_DIR)/partition_place_repair.tcl
@@ -83,3 +90,6 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(SCRIPT_DIR)/partition_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCRIPT_DIR)/partition_post_cts.tcl
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/partition_grt.tcl

@@ -53,10 +53,13 @@ proc macro_clock_center {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Joins each memory clock pin to the leaf net of its own clock whose BUFx24
-# driver is nearest to the pin. The clock groups are levelled afterwards
-# (clock_balance.tcl), which moves flops later and never the memories, so
-# the memories end up ahead of the flops that feed them.
+# Joins each memory clock pin to the leaf-level net of its own clock that
+# passes nearest to the pin: a net that clocks flops or feeds a clock gate,
+# measured to its nearest pin. On the first routed lane the memories hung on
+# a free leaf 121 um away, and that wire alone took 155 ps with a 350 ps
+# slew, so the memories were clocked after the flops that feed them. The
+# clock groups are levelled afterwards (clock_balance.tcl), which moves flops
+# later and never the memories.
 proc macro_clock_attach {} {
   if {![info exists ::macro_clock_pins]} {
     return
@@ -72,29 +75,33 @@ proc macro_clock_attach {} {
     set best $original
     set best_distance -1
     foreach net [macro_clock_tree_nets $original] {
-      set driver ""
-      set flops 0
+      set driven 0
+      set leaf 0
+      set distance -1
       foreach other [$net getITerms] {
         if {[$other isOutputSignal]} {
-          set driver $other
+          set driven 1
         } else {
           set master [[[$other getInst] getMaster] getName]
-          if {[string match SDFH* $master] || [string match DFF* $master]} {
-            incr flops
+          if {[string match SDFH* $master] || [string match DFF* $master] || [string match ICG* $master]} {
+            set leaf 1
           }
         }
+        lassign [macro_clock_center $other] pin_x pin_y
+        set pin_distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / 1000.0}]
+        if {$distance < 0 || $pin_distance < $distance} {
+          set distance $pin_distance
+        }
       }
-      if {$driver eq "" || $flops == 0 || ![string match BUFx24* [[[$driver getInst] getMaster] getName]]} {
+      if {!$driven || !$leaf} {
         continue
       }
-      lassign [macro_clock_center $driver] driver_x driver_y
-      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
       if {$best_distance < 0 || $distance < $best_distance} {
         set best $net
         set best_distance $distance
       }
     }
     $iterm connect $best
-    puts "macro clock: $inst_name/$pin on [$best getName], [format %.1f $best_distance] um from its driver"
+    puts "macro clock: $inst_name/$pin on [$best getName], [format %.1f $best_distance] um from its nearest pin"
   }
 }

@@ -1,8 +1,19 @@
 # Global route of a placed partition, for its congestion map
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage [expr {[info exists ::env(CONGESTION_STAGE)] ? $::env(CONGESTION_STAGE) : "3_place"}]
+load_design $stage.odb $stage.sdc
 source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+# supply grid under trial
+# A grid script given here replaces the database's own grid before the
+# route, so that a change to the straps is judged without placing again.
+if {[info exists ::env(CONGESTION_PDN_TCL)]} {
+  pdngen -ripup
+  source $::env(CONGESTION_PDN_TCL)
+  pdngen
+}
 
 set out $::env(REPORT_DIR)
 set block [ord::get_db_block]

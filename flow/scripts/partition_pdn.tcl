@@ -5,13 +5,16 @@ add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # standard cell rows and straps
-# M1 and M2 follow the rails. M5 straps every 2.16 um and M6 straps every
-# 4.32 um carry the current down from the top's M7 vias on the M6 pins.
+# M1 and M2 follow the rails. M5 straps every 5.4 um and M6 straps every
+# 8.64 um carry the current down from the top's M7 vias on the M6 pins. At
+# 2.16 and 4.32 um the lane dropped only 0.3% of VDD, but the router's
+# markers were twice as dense beside the M5 straps' via stacks, and the
+# dematcher's global route overflowed on M6.
 define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M6}
 add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.16} -offset {1.5}
-add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {4.32} -offset {0.5}
+add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {1.5}
+add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {8.64} -offset {0.5}
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
 add_pdn_connect -grid {core} -layers {M5 M6}

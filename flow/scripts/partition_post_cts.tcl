@@ -27,16 +27,14 @@ if {[info procs macro_clock_attach] ne ""} {
 }
 
 repair_timing_helper -setup
-# Hold repair here put 3,900 buffers into the lane, most of them against
-# the memories' 50 ps input hold time, and the router could not clear the
-# crowd at the memories' pin edges. With HOLD_REPAIR = eco the hold misses
-# are left to the scripted repair on the routed database. A hold repair that
-# runs out of buffers leaves the rest to sign-off's report.
-if {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR) ne "eco"} {
-  if {[catch {repair_timing_helper -hold} message]} {
-    puts "post-CTS hold repair stopped: $message"
-  }
+
+# With the memories on a leaf beside their clock pins, hold repair mostly
+# covers their 50 ps input hold time. A repair that runs out of buffers
+# leaves the rest to the repair on the routed database.
+if {[catch {repair_timing_helper -hold} message]} {
+  puts "post-CTS hold repair stopped: $message"
 }
+
 # supplies of every buffer added above
 global_connect
 detailed_placement
