@@ -6,13 +6,13 @@ PARTITION_THREADS ?= 4
 
 include flow/partition_cells.mk
 
-# Hold is repaired on the routed database (HOLD_REPAIR=eco), so the repair
-# after global route, which would repair hold too, is skipped.
+# Hold is repaired after the tree and again on the routed database, so the
+# repair after global route is skipped.
 partition_flow = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1) \
   NUM_CORES=$(PARTITION_THREADS) \
-  HOLD_REPAIR=eco SKIP_INCREMENTAL_REPAIR=1 \
+  SKIP_INCREMENTAL_REPAIR=1 \
   DONT_USE_CELLS='$(PARTITION_DONT_USE)'
 
 partition_results = build/$(1)/results/asap7/$(1)/base
@@ -25,7 +25,7 @@ partition_rtl = rtl/dm_pkg.sv rtl/dm_clock_gate.sv rtl/dm_index_buffer.sv rtl/dm
 PARTITION_LAYOUT_SCRIPTS := $(addprefix flow/scripts/, partition_pdn.tcl partition_place_repair.tcl \
   partition_util.tcl scan_insert.tcl scan_swap_hook.tcl scan_stitch_hook.tcl)
 PARTITION_CTS_SCRIPTS := $(addprefix flow/scripts/, partition_pre_cts.tcl partition_post_cts.tcl \
-  macro_clock.tcl clock_balance.tcl)
+  macro_clock.tcl clock_balance.tcl partition_grt.tcl)
 
 # results folder, then synthesis, layout and clock tree inputs
 partition_inputs = $(call partition_results,$(1)) \
@@ -37,7 +37,7 @@ partition_inputs = $(call partition_results,$(1)) \
 # Each leaves its database in build/NAME/results/asap7/NAME/base, from
 # 1_synth.odb (and 1_2_yosys.v) to 6_final.odb and 6_final.gds.
 define partition_stages
-.PHONY: $(1)-synth $(1)-record $(1)-floorplan $(1)-gpl $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-early $(1)-clean
+.PHONY: $(1)-synth $(1)-record $(1)-floorplan $(1)-gpl $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-early $(1)-clean
 
 $(1)-synth:
 	flow/scripts/stage_inputs.sh $$(call partition_inputs,$(1))
@@ -63,7 +63,21 @@ $(1)-cts: $(1)-place
 $(1)-route: $(1)-cts
 	$(call partition_flow,$(1)) route
 
-$(1)-final: $(1)-route
+# Timing repair on the routed database, redone when the router's result or
+# the repair script changed. Its database stands in for the router's in the
+# final stage.
+$(1)-eco: $(1)-route
+	results=$$(call partition_results,$(1)); \
+	digest=$$$$(sha256sum < flow/scripts/partition_eco.tcl | cut -d' ' -f1); \
+	if [ ! $$$$results/5_4_eco.odb -nt $$$$results/5_3_fillcell.odb ] || \
+	   [ "$$$$digest" != "$$$$(cat $$$$results/.eco_inputs 2>/dev/null)" ]; then \
+	  $(call partition_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
+	  echo $$$$digest > $$$$results/.eco_inputs; \
+	fi; \
+	cmp -s $$$$results/5_4_eco.odb $$$$results/5_route.odb || cp $$$$results/5_4_eco.odb $$$$results/5_route.odb
+
+$(1)-final: $(1)-eco
 	$(call partition_flow,$(1)) finish
 
 $(1)-clean:

@@ -72,7 +72,11 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # placement
-export PLACE_DENSITY = 0.62
+# The engines are fenced to their table copies (macro_place.tcl), where
+# they fill about 44% of the free rows. A target density of 0.5 keeps them
+# spread over the whole fence.
+export PLACE_DENSITY = 0.50
+export PRE_DETAIL_PLACE_TCL = $(PARTITION_DIR)/release_fences.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(SCRIPT_DIR)/partition_place_repair.tcl
@@ -85,3 +89,6 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(SCRIPT_DIR)/partition_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCRIPT_DIR)/partition_post_cts.tcl
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/partition_grt.tcl
