@@ -483,7 +483,9 @@ Each lane is 93.312 x 138.78 um, with both 64x256 macros in a column on its
 east side, pins facing the engines, and the index buffer and all signal pins
 on its south edge. Lanes are 11 um apart and the mid channel is 11 um. The
 dematcher is 406.944 x 65.34 um with its RX inputs at its northeast corner
-and its blocks leaving at its west edge.
+and its blocks leaving at its west edge. In each table copy the two memories
+face each other across the engine channel, and the copy's row register and
+engines are held to the copy's span during global placement.
 
 The sizes follow from the first placements. A lane core (1.08 um inside the
 die on every side) of 12,453 um2 holds its cells and three macros at 46%.
@@ -538,14 +540,17 @@ the memories' clock pins taken off first. Left on, the tree builder puts the
 memories on a tree of their own and clocked them 370 ps late in the first
 lane run. After the tree three steps follow. The chains are stitched again,
 one leaf net at a time, so that neighbours on a chain share a leaf. Each
-memory clock pin joins the free leaf (one without a clock gate) whose driver
-is nearest. Then the clock groups are levelled: a group is the set of flops
+memory clock pin joins the leaf-level net (one that clocks flops or feeds a
+clock gate) that passes nearest to it. In the first routed lane the memories
+hung on a free leaf 121 um away, and that wire alone took 155 ps. Then the
+clock groups are levelled: a group is the set of flops
 behind one clock gate, or on one free leaf, and a buffer goes in front of the
 gate, or behind the leaf buffer for its flops alone, while the group's mean
 arrival at SS lies more than 10 ps before the latest group's. The tree
 builder balances gated against free branches only coarsely, and in the lane
-one engine gate's flops came 80 ps after the rest. Hold in the partitions
-is left for a repair on the routed database rather than after the tree.
+one engine gate's flops came 80 ps after the rest. Hold is repaired after
+the levelling, and what remains after routing is repaired on the routed
+database, whose changed nets are routed again.
 
 At the top, a trunk of BUFx12f and BUFx16f buffers climbs the west strip and
 runs along the mid channel to its middle, where one branch serves each pair

@@ -3,6 +3,7 @@
 PARTITIONS := dm_lane dm_dematcher
 FLOW_HOME ?= /opt/orfs/flow
 PARTITION_THREADS ?= 4
+PARTITION_ECO ?= 0
 
 include flow/partition_cells.mk
 
@@ -65,7 +66,9 @@ $(1)-route: $(1)-cts
 
 # Timing repair on the routed database, redone when the router's result or
 # the repair script changed. Its database stands in for the router's in the
-# final stage.
+# final stage when PARTITION_ECO = 1. It is off, because its detailed route
+# on the lane reported 411,635 markers at 30% of the first pass, after only
+# 48 hold buffers and 188 touched nets.
 $(1)-eco: $(1)-route
 	results=$$(call partition_results,$(1)); \
 	digest=$$$$(sha256sum < flow/scripts/partition_eco.tcl | cut -d' ' -f1); \
@@ -77,7 +80,7 @@ $(1)-eco: $(1)-route
 	fi; \
 	cmp -s $$$$results/5_4_eco.odb $$$$results/5_route.odb || cp $$$$results/5_4_eco.odb $$$$results/5_route.odb
 
-$(1)-final: $(1)-eco
+$(1)-final: $(1)-route $(if $(filter 1,$(PARTITION_ECO)),$(1)-eco)
 	$(call partition_flow,$(1)) finish
 
 $(1)-clean:

@@ -33,6 +33,12 @@ dm_top       tree views of the partitions           clock tree   -47.1     -3122
 dm_lane      levelled tree, two router passes       routed       -64.4     -259.5    -145.5      0        8318    16,107 cells, 45.5%; sign-off run
 dm_dematcher levelled tree                          global route -         -         -           2362     -       not routed (GRT-0116)
 dm_top       tree views, first route                routed       -         -         -           0        0       128 trunk supply pins open; GDS merge waits
+dm_lane      memories on nearest leaf net, hold     clock tree   +67.7     0         +9.9        -        -       690 hold buffers; density 0.45; first grid
+dm_lane      same, new grid, reserve, padding       clock tree   +72.0     0         +10.4       -        -       665 hold buffers; groups 335 to 360 ps
+dm_lane      same                                   routed       +8.0      0         -19.3       0        0       clean in 8 router passes; sign-off run
+dm_dematcher engine fences, old grid                global route -         -         -           6652     -       10th extra pass; stopped
+dm_dematcher engine fences, new grid (trial)        global route -         -         -           841      -       grid rebuilt on the fenced tree
+dm_dematcher same, memories flipped                 global route -         -         -           1893     -       10th extra pass; flip reverted
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against

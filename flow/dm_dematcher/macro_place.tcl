@@ -8,11 +8,10 @@ lassign [partition_core_edges] core_left core_bottom core_right core_top
 # copy's row register and its twelve ranking engines, so every engine sees
 # both halves of the row within about 25 um. Copy A starts after the drain
 # at the west end, and copy B ends at the east edge below the RX pins.
-# The memories are flipped so that their read data, which leaves on the
-# lowest 12 um of the pin edge, enters the channel at its top, beside the
-# rows above the memories. With the read data at the bottom, 512 read bits
-# a copy met in the channel's lowest 16 um, and copy A's global route
-# overflowed there.
+# The read data leaves on the lowest 12 um of each memory's pin edge. With
+# the memories flipped to bring it in at the top, the global route's
+# overflow at its tenth extra pass doubled (1,893 against 841), so they
+# stay upright.
 set engine_channel 45.0
 set copy_a_left 50.0
 
@@ -20,9 +19,9 @@ proc place_table_copy { rams left bottom channel } {
   lassign $rams west_ram east_ram
   lassign [partition_master_size $west_ram] ram_width ram_height
   place_macro -macro_name [$west_ram getName] \
-    -location [list $left $bottom] -orientation R180
+    -location [list $left $bottom] -orientation MY
   place_macro -macro_name [$east_ram getName] \
-    -location [list [expr {$left + $ram_width + $channel}] $bottom] -orientation MX
+    -location [list [expr {$left + $ram_width + $channel}] $bottom] -orientation R0
   return [expr {2 * $ram_width + $channel}]
 }
 

@@ -1,0 +1,69 @@
+dm_dematcher: global route after the tree
+=========================================
+
+The dematcher still does not route. Its global route after the tree kept
+2,362 overflows in the first pass of the flow (``clock_tree.rst``). This
+session found the main cause in the placement and cut the overflow to about
+900, not to zero, so the dematcher has no routed database, no GDS and no
+sign-off run yet.
+
+Cause
+-----
+
+Left free, the placer put the drain (1,349 um2 of cells) between the copies
+at x = 174 to 236 um, and pulled copy B's twelve engines towards it, to
+x = 200 to 290 um, while copy B's row register stayed in its channel at
+x = 331 to 366 um (``unfenced_tree.png``). Every bit of copy B's 510-bit row
+then crossed 50 to 130 um of the die to reach its engines. Copy A's engines
+stayed near their channel. The global route's overflow was on the
+horizontal layers (M4 707, M6 1,518).
+
+.. image:: unfenced_tree.png
+
+Changes
+-------
+
+* Each copy's row register and its engines are fenced to the copy's span
+  for global placement (an inclusive region, ``macro_place.tcl``). The
+  fences are taken off before legalization (``release_fences.tcl``): with
+  them the legalizer ran for over ten minutes without finishing, and before
+  that it could not reach fenced cells left over a memory (DPL-0017).
+* The target density is 0.5, since the fenced cells fill about 44% of a
+  copy's free rows.
+* The partitions' grid and global-route reserve changed with the lane's
+  (``runs/dm_lane/route.rst``): M5 straps every 5.4 um, M6 every 8.64 um,
+  M2 and M3 with more in reserve, M4 to M6 with less.
+
+Results
+-------
+
+Total overflow in the global route's congestion reports, after 5 and 10 of
+its extra passes. The trial re-built the grid and re-routed the fenced tree
+database of the same session; the full runs were placed and built again.
+
+============================================================== ======== ======== ========
+run                                                            pass 5   pass 10  pass 15
+============================================================== ======== ======== ========
+fenced, old grid and reserve (full run)                        7,876    6,652    6,446
+fenced, new grid and reserve (trial on that tree database)     1,416    841      930
+fenced, new grid and reserve, memories flipped (full run)      3,128    1,893    2,267
+============================================================== ======== ======== ========
+
+In the trial the overflow stayed at 841 to 966 up to the twentieth pass,
+356 of it in copy A's channel at y = 0 to 16 um, where both memories' read
+data (the lowest 12 um of the pin edge, 256 bits each) enter the channel.
+Flipping the memories to bring the read data in at the top moved the
+overflow to the top of the channel and the rows above the memories, and
+doubled it, so the committed flow keeps them upright. The flipped run's
+tree had setup +9.6 ps, hold +8.2 ps with 936 hold buffers, and clock
+groups at 421 to 445 ps with 416 buffers.
+
+Open
+----
+
+The committed combination (fences, new grid and reserve, memories upright)
+has been routed only as the trial above and not as a full run. The
+remaining overflow sits where 512 read bits a copy enter a 45 um channel
+that also feeds twelve engines with the whole row, so the next steps are in
+the floorplan: a wider engine channel, or the row register split between
+the channel's two halves, judged at global route.

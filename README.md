@@ -11,14 +11,15 @@ what is seen at its ports and registers in `doc/interface.rst`.
 
 ![Top level, placed](runs/dm_top/placement.png)
 
-The design is not signed off. Every level now has full scan, its own clock
-tree scripts and a clock tree; the top and the lane are routed; the
-dematcher's global route overflows and it has no routed database yet. The
-partitions' hold repair is left for a repair on the routed database, which
-has not run. Timing figures are at SS (setup) and FF (hold) with the 5%
-derates and 30 / 8 ps of uncertainty, and the memories have typical-only
-views, so every figure that rests on them is an estimate. The runs are in
-`runs/README.rst`.
+The design is not signed off. Every level has full scan, its own clock tree
+scripts and a clock tree. The lane routes clean (0 detailed-route markers)
+and has a GDS and a full sign-off run; the top's route is from the first
+pass, on the partitions' tree-stage views; the dematcher's global route
+still overflows, so it has no routed database or GDS, and the top has no
+complete GDS either. Timing figures are at SS (setup) and FF (hold) with
+the 5% derates and 30 / 8 ps of uncertainty, and the memories have
+typical-only views, so every figure that rests on them is an estimate. The
+runs are in `runs/README.rst`.
 
 ## Targets and results
 
@@ -34,19 +35,21 @@ views, so every figure that rests on them is an estimate. The runs are in
 | mutants, control logic | 14 of 20 | 16 of 20 | `make bench` |
 | four-state reset simulation | no control output unknown after reset | passes; fails on an RTL copy without the run reset | `make reset-xcheck reset-xcheck-bad` |
 | scan chains | one per partition, four at the top | lane 1,350 flops, dematcher 4,114, top chain 2 990 and chain 3 145 of its own | `flow/scripts/scan_insert.tcl`, `scan_chains.txt` beside each database |
-| scan shift simulation | every chain, final netlist | not run on the final netlists; passes on the lane's and the top's tree-stage netlists | `make scan-shift-NAME`, `make scan-shift-bad` |
-| lane setup slack after the tree (SS) | no worse than -50 ps | +102.6 ps | `make dm_lane-cts`, `runs/dm_lane/clock_tree.rst` |
-| lane hold slack after the tree (FF) | no worse than 0 | -179.7 ps, not repaired | same |
-| dematcher setup / hold after the tree | as above | +8.6 ps / -102.4 ps, hold not repaired | `runs/dm_dematcher/clock_tree.rst` |
+| scan shift simulation | every chain, final netlist | lane final netlist passes (1,350 flops); top passes on its first-pass netlist; dematcher has no final netlist | `make scan-shift-NAME`, `make scan-shift-bad` |
+| lane setup slack after the tree (SS) | no worse than -50 ps | +72.0 ps | `make dm_lane-cts`, `runs/dm_lane/route.rst` |
+| lane hold slack after the tree (FF) | no worse than 0 | +10.4 ps (665 hold buffers) | same |
+| lane slack, routed (sign-off) | 0 | setup met at every corner; hold -23.3 ps at FF on 5 of 3,321 endpoints (scan paths) | `signoff run signoff/dm_lane.toml`, `runs/dm_lane/signoff.txt` |
+| dematcher setup / hold after the tree | as above | +9.6 ps / +8.2 ps (936 hold buffers), memories flipped | `runs/dm_dematcher/route.rst` |
 | top setup slack after the tree (SS) | no worse than -50 ps | -47.1 ps (TNS -3,122.6 ps) on the partitions' tree views | `runs/dm_top/clock_tree.rst` |
 | flat clock insertion | at most 595 ps | about 660 ps at the top's registers, 637 to 710 ps at the partitions' (estimate at the tree stage) | `runs/dm_top/clock_tree.rst` |
 | top's own registers | within 40 ps | group means 658 to 664 ps | same |
-| global route overflow | 0 | top 0, lane 0, dematcher 2,362 (1,518 on M6, 707 on M4) | `runs/README.rst` |
-| detailed route violations | 0 | top 0; lane see `runs/README.rst`; dematcher not routed | `make top-final`, `make dm_lane-final` |
+| global route overflow | 0 | top 0, lane 0, dematcher 841 at the 10th extra pass (trial), 1,893 in the last full run | `runs/dm_dematcher/route.rst` |
+| detailed route violations | 0 | lane 0, top 0 (first pass); dematcher not routed | `make dm_lane-final`, `make top-final` |
+| static IR drop | partitions 2%, top 1% | lane VDD 0.67%, VSS 0.87%; dematcher and top not run | `signoff run signoff/dm_lane.toml` |
 | outline | 2:1 | 429.84 x 214.92 um, 2.000 | `make top-floorplan-check` |
-| partition utilization | 46% | lane 44.0% (listed in `signoff/pending`), dematcher 45.4% (placed) | `make top-floorplan-check` |
+| partition utilization | 46% | lane 45.7% routed (2,341.3 um2 of cells and 3,346.3 um2 of macros over 12,453.2 um2), dematcher 45.4% (placed, first pass) | sign-off placement; `make top-floorplan-check` |
 | channels | at most 12 um | 11.664, 11.232, 10.8 um | `make top-floorplan-check` |
-| SLVT share | at most 35% | lane 26.8%, dematcher 30.4% (placed) | `make NAME-report`; `make vt-check` on the routed levels |
+| SLVT share | at most 35% | lane 24.6% (routed), top 0.0%, dematcher 30.4% (placed, first pass) | `make vt-check`; `make NAME-report` |
 | cells (first synthesis) | about 114,000 | 115,290 at LANE_PAIRS = 3 | `runs/cell_counts.rst` |
 
 IR drop, DRC, LVS and the full sign-off of every level have not passed;
@@ -54,27 +57,27 @@ what ran is listed in the closing section of `runs/README.rst`.
 
 ## Known weaknesses
 
-These are open after the first pass through the flow:
+These are open after the second pass through the flow:
 
-* The dematcher does not route: its global route after the clock tree ends
-  with 2,362 overflows, mostly on M4 and M6 (`runs/dm_dematcher`). It has
-  no GDS and no sign-off run, and so the top has no complete GDS either.
-* The lane's detailed route was stopped after two passes with 8,318
-  markers, crowded in the engine area (`runs/dm_lane/route.rst`), which
-  leaves 167 shorts for sign-off's trace.
-* The partitions' hold is not repaired (lane -145 ps at SS on the memories'
-  inputs in sign-off). The lanes' memories hang on a free leaf 121 um away,
-  because every leaf near them is behind a clock gate.
+* The dematcher does not route. With the engines fenced to their table
+  copies, the sparser grid and the global-route reserve, a trial global
+  route came down from 2,362 to about 900 overflows, which sit where the
+  memories' read data enters copy A's channel (`runs/dm_dematcher/route.rst`).
+  The committed combination has not been run in full. The dematcher has no
+  GDS and no sign-off run, and so the top has no complete GDS either.
+* The lane misses hold by up to 23.3 ps at FF on 5 scan paths in sign-off.
+  The repair on the routed database (`make dm_lane-eco`) fixed them in its
+  repair step, but its detailed route reported 411,635 markers at 30% of
+  the first pass and is off in the flow (`PARTITION_ECO = 0`).
 * Clock insertion is over budget everywhere: the trunk reaches the lane pins
-  at 312 ps (budget 300), the partitions add 325 to 400 ps (budget 250), and
-  flat insertion reaches 705 ps against 595 (`runs/flat_timing`).
-* The top's `tx_pl_valid` capture path still misses setup by about 29 ps in
-  flat timing.
-* The partition views that the top was built on come from the partitions'
-  clock tree stage, not from routed databases.
-* Only the lane has had a sign-off run; the top's and the dematcher's full
-  runs have not been made.
-* The RTL is not frozen, because these reports still ask for changes.
+  at 312 ps (budget 300), the partitions add 335 to 445 ps (budget 250), and
+  flat insertion reached 705 ps against 595 in the first pass
+  (`runs/flat_timing`). Flat timing has not run on the new lane.
+* The top was routed on the partitions' tree-stage views of the first pass,
+  and has not been built again on the new lane.
+* The top's `tx_pl_valid` capture path missed setup by about 29 ps in the
+  first pass's flat timing.
+* The top's and the dematcher's full sign-off runs have not been made.
 
 The bench kills 30 of 30 mutants over all modules and 16 of 20 in control
 logic (`signoff run signoff/dm_top.toml --only lock,design,bench,coverage,mutants`,
@@ -106,6 +109,20 @@ differs.
 The interface does not say what a row register holds after `rst_n`. In the
 RTL a core reset loads every field with the last value on the table bus, so
 a row must be written again after a core reset before it is stored.
+
+## RTL freeze
+
+The RTL is frozen at commit cbd9dfc. Since then the reports have asked only
+for bench, constraint and layout changes: the gate-level reset failure was
+the bench's (both resets now fall just after time 0), and the open timing
+and routing items are layout work. The outline that the floorplan and 46%
+partition utilization give, for the limits:
+
+| level | die | core |
+|---|---|---|
+| dm_top | 429.84 x 214.92 um = 92,381.2 um2 (2:1) | the die |
+| dm_lane | 93.312 x 138.78 um = 12,949.8 um2 | 91.152 x 136.62 um = 12,453.2 um2 |
+| dm_dematcher | 406.944 x 65.34 um = 26,589.7 um2 | 404.784 x 63.18 um = 25,574.3 um2 |
 
 ## Tools
 
