@@ -52,7 +52,10 @@
     "seconds": 40,
     "instance": "dut.u_dematcher",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=short",
+      "+test=rx",
+      "+test=tables"
     ]
   },
   "spec": "doc/spec.rst",

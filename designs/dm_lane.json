@@ -52,7 +52,9 @@
     "seconds": 40,
     "instance": "dut.u_lane_xi",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=short",
+      "+test=tables"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2011,6 +2011,89 @@ module dm_tb;
     end
   endtask
 
+  // a few records of loop-back traffic at the configured composition, every label and word checked
+  task automatic traffic_burst(input int records);
+    loopback = 1'b1;
+    loop_compare = 1'b1;
+    source_gap_percent = 0;
+    source_late_percent = 0;
+    source_refill = 1'b0;
+    for (int record = 0; record < records; record++) begin
+      queue_random_record(0);
+    end
+    source_enable = 1'b1;
+    set_run(1'b1);
+    wait_traffic_done(records * 200 + 500);
+    set_run(1'b0);
+    wait_idle();
+  endtask
+
+  // coefficient tables: spare rows, the row register, and traffic after each kind of table access
+  task automatic test_tables();
+    int spare_rows [0:2] = '{32, 45, 63};
+    int entries_checked [0:4] = '{0, 8, 9, 15, 16};
+    logic [29:0] spare_pattern [0:2][0:16];
+    power_up();
+    load_tables();
+
+    // Spare rows are written in every copy at once. Each one must read back,
+    // and so must the row 32 below it, which shares its low address bits.
+    foreach (spare_rows[index]) begin
+      for (int entry = 0; entry <= row_entries - 1; entry++) begin
+        spare_pattern[index][entry] = 30'(random_word());
+        ring_request(OPCODE_BROADCAST, 0, table_address(7, spare_rows[index], entry), {2'b00, spare_pattern[index][entry]});
+      end
+      ring_request(OPCODE_BROADCAST, 0, table_address(7, spare_rows[index], 31), 32'(random_word()));
+    end
+    for (int copy = 0; copy < 6 + no_unroll; copy++) begin
+      foreach (spare_rows[index]) begin
+        foreach (entries_checked[slot]) begin
+          int row = spare_rows[index];
+          int entry = entries_checked[slot];
+          check_table_entry(copy, row, entry, spare_pattern[index][entry]);
+          check_table_entry(copy, row - 32, entry, 30'(binomial[row - 32][entry]));
+        end
+      end
+    end
+
+    // A read loads the row register and a field write changes one entry. A
+    // store leaves the register as it was, so a second store writes the same row.
+    for (int copy = 0; copy < 6 + no_unroll; copy++) begin
+      int read_entry = random_below(17);
+      int changed_entry = random_below(17);
+      int other_entry = (changed_entry + 1 + random_below(16)) % 17;
+      logic [29:0] changed_value = 30'(random_word());
+      check_table_entry(copy, 45, read_entry, spare_pattern[1][read_entry]);
+      register_write(table_address(copy, 45, changed_entry), {2'b00, changed_value}, STATUS_DONE);
+      register_write(table_address(copy, 50, 31), 32'(random_word()), STATUS_DONE);
+      register_write(table_address(copy, 51, 31), 32'(random_word()), STATUS_DONE);
+      for (int row = 50; row <= 51 + no_unroll; row++) begin
+        check_table_entry(copy, row, changed_entry, changed_value);
+        check_table_entry(copy, row, other_entry, spare_pattern[1][other_entry]);
+      end
+    end
+
+    // Traffic after each kind of table access as the last one before run
+    // rises: a read of each entry, a field write of each entry that is never
+    // stored, and a store in each copy and in all copies at once.
+    configure(16, 16);
+    for (int step = 0; step < 2 * 17 + 7 + no_unroll; step++) begin
+      int entry = step / 2;
+      if (step >= 2 * 17) begin
+        int copy = (step == 2 * 17 + 6) ? 7 : step - 2 * 17;
+        register_write(table_address(copy, 53, 31), 32'(random_word()), STATUS_DONE);
+      end else if (step % 2 == 0) begin
+        int row = random_below(32);
+        check_table_entry(entry % 6, row, entry, 30'(binomial[row][entry]));
+      end else begin
+        register_write(table_address((entry + 3) % 6, 52, entry), 32'(random_word()), STATUS_DONE);
+      end
+      traffic_burst(2);
+    end
+    spot_check_tables(6);
+    $display("tables: %0d TX frames and %0d RX records after table accesses", tx_frames_seen, rx_records_seen);
+  endtask
+
   // run cleared in mid-traffic, then raised again with new records
   task automatic test_runclear();
     power_up();
@@ -2369,6 +2452,7 @@ module dm_tb;
       "rx": test_rx();
       "ring": test_ring();
       "broadcast": test_broadcast();
+      "tables": test_tables();
       "runclear": test_runclear();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();

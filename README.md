@@ -81,7 +81,16 @@ These are open after the second pass through the flow:
 
 The bench kills 30 of 30 mutants over all modules and 16 of 20 in control
 logic (`signoff run signoff/dm_top.toml --only lock,design,bench,coverage,mutants`,
-line coverage 100%, branch coverage 99.1%). The inverted row register bit of
+line coverage 100%, branch coverage 99.1%). Drawn inside one lane it kills
+27 of 30 and 20 of 20, and inside the dematcher 25 of 30 and 18 of 20
+(`signoff run signoff/dm_lane.toml --only bench,coverage,mutants` and the
+same for dm_dematcher), with `test=tables` (spare table rows 32 to 63, the
+row register, and traffic after each kind of table access) added to both
+partitions' runs. The dematcher misses its bar of 26 by one and is listed in
+`signoff/pending`. Its five survivors, and the lane's three, change no
+output under the specified inputs by our reading of the RTL (for example,
+the lane's start delay differs only in a reset one clock long, which the
+top never gives), but no proof has confirmed that. The inverted row register bit of
 the dematcher's copy B, which survived before, is now caught by the row
 copies in `test=ring`. Four control survivors remain, none of them visible at
 the ports, as argued below and checked with hand-made mutants and an
