@@ -3,7 +3,8 @@
 PARTITIONS := dm_lane dm_dematcher
 FLOW_HOME ?= /opt/orfs/flow
 PARTITION_THREADS ?= 4
-PARTITION_ECO ?= 0
+# partitions whose final stage starts from the repair on the routed database
+PARTITION_ECO ?= dm_lane
 
 include flow/partition_cells.mk
 
@@ -14,7 +15,13 @@ partition_flow = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   WORK_HOME=$(CURDIR)/build/$(1) \
   NUM_CORES=$(PARTITION_THREADS) \
   SKIP_INCREMENTAL_REPAIR=1 \
-  DONT_USE_CELLS='$(PARTITION_DONT_USE)'
+  DONT_USE_CELLS='$(PARTITION_DONT_USE)' \
+  $(if $(wildcard flow/$(1)/global_route.tcl),PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/$(1)/global_route.tcl) \
+  $(PARTITION_ROUTE_ARGS_$(1))
+
+# The dematcher's detailed route starts from a global route with overflow,
+# so its passes are capped to keep the run within about two hours.
+PARTITION_ROUTE_ARGS_dm_dematcher = DETAILED_ROUTE_END_ITERATION=20
 
 partition_results = build/$(1)/results/asap7/$(1)/base
 
@@ -28,11 +35,17 @@ PARTITION_LAYOUT_SCRIPTS := $(addprefix flow/scripts/, partition_pdn.tcl partiti
 PARTITION_CTS_SCRIPTS := $(addprefix flow/scripts/, partition_pre_cts.tcl partition_post_cts.tcl \
   macro_clock.tcl clock_balance.tcl partition_grt.tcl)
 
-# results folder, then synthesis, layout and clock tree inputs
+# A partition's own global-route script replaces PRE_GLOBAL_ROUTE_TCL and
+# sources the shared one.
+partition_route_scripts = $(wildcard flow/$(1)/global_route.tcl)
+
+# results folder, then synthesis, layout, clock tree and route inputs
 partition_inputs = $(call partition_results,$(1)) \
   $(call partition_rtl,$(1)) flow/$(1)/config.mk flow/partition_cells.mk -- \
-  flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(PARTITION_LAYOUT_SCRIPTS) constraints/$(1).func.sdc -- \
-  $(PARTITION_CTS_SCRIPTS)
+  flow/$(1)/config.mk $(filter-out $(call partition_route_scripts,$(1)),$(wildcard flow/$(1)/*.tcl)) \
+  $(PARTITION_LAYOUT_SCRIPTS) constraints/$(1).func.sdc -- \
+  $(PARTITION_CTS_SCRIPTS) -- \
+  $(call partition_route_scripts,$(1))
 
 # stage targets
 # Each leaves its database in build/NAME/results/asap7/NAME/base, from
@@ -65,22 +78,22 @@ $(1)-route: $(1)-cts
 	$(call partition_flow,$(1)) route
 
 # Timing repair on the routed database, redone when the router's result or
-# the repair script changed. Its database stands in for the router's in the
-# final stage when PARTITION_ECO = 1. It is off, because its detailed route
-# on the lane reported 411,635 markers at 30% of the first pass, after only
-# 48 hold buffers and 188 touched nets.
+# the repair scripts changed. Its database stands in for the router's in the
+# final stage of the partitions in PARTITION_ECO.
 $(1)-eco: $(1)-route
 	results=$$(call partition_results,$(1)); \
-	digest=$$$$(sha256sum < flow/scripts/partition_eco.tcl | cut -d' ' -f1); \
-	if [ ! $$$$results/5_4_eco.odb -nt $$$$results/5_3_fillcell.odb ] || \
+	digest=$$$$(cat flow/scripts/partition_extract.tcl flow/scripts/partition_eco.tcl | sha256sum | cut -d' ' -f1); \
+	if [ ! $$$$results/5_4_eco.odb -nt $$$$results/5_2_route.odb ] || \
 	   [ "$$$$digest" != "$$$$(cat $$$$results/.eco_inputs 2>/dev/null)" ]; then \
+	  $(call partition_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_extract.tcl \
+	    RUN_LOG_NAME_STEM=5_4_extract || exit 1; \
 	  $(call partition_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
 	  echo $$$$digest > $$$$results/.eco_inputs; \
 	fi; \
 	cmp -s $$$$results/5_4_eco.odb $$$$results/5_route.odb || cp $$$$results/5_4_eco.odb $$$$results/5_route.odb
 
-$(1)-final: $(1)-route $(if $(filter 1,$(PARTITION_ECO)),$(1)-eco)
+$(1)-final: $(1)-route $(if $(filter $(1),$(PARTITION_ECO)),$(1)-eco)
 	$(call partition_flow,$(1)) finish
 
 $(1)-clean:

@@ -15,8 +15,14 @@ DEMATCHER_VIEWS ?= $(CURDIR)/build/dm_dematcher/results/asap7/dm_dematcher/base
 # DFFHQx4 has no scan twin, and every flop must take a scan flop later.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# Each partition's mean register clock arrival behind its clock pin, from
+# its slow view's session, for the top's clock balance
+PARTITION_INSERTION_PS = dm_lane=$(shell cat $(LANE_VIEWS)/dm_lane_insertion_slow.txt 2>/dev/null) \
+  dm_dematcher=$(shell cat $(DEMATCHER_VIEWS)/dm_dematcher_insertion_slow.txt 2>/dev/null)
+
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/dm_top/config.mk \
+  PARTITION_INSERTION_PS='$(PARTITION_INSERTION_PS)' \
   WORK_HOME=$(CURDIR)/$(TOP_WORK) \
   LANE_VIEWS=$(LANE_VIEWS) DEMATCHER_VIEWS=$(DEMATCHER_VIEWS) \
   NUM_CORES=$(THREADS) \
@@ -45,7 +51,8 @@ TOP_INPUTS = $(TOP_RESULTS) \
 # their Liberty, but the stage guard above dates every kept result after the
 # views. So a change in any view drops the results from 1_synth.odb on.
 TOP_VIEWS = $(LANE_VIEWS)/dm_lane.lef $(DEMATCHER_VIEWS)/dm_dematcher.lef \
-  $(foreach corner,slow fast,$(LANE_VIEWS)/dm_lane_$(corner).lib $(DEMATCHER_VIEWS)/dm_dematcher_$(corner).lib)
+  $(foreach corner,slow fast,$(LANE_VIEWS)/dm_lane_$(corner).lib $(DEMATCHER_VIEWS)/dm_dematcher_$(corner).lib) \
+  $(LANE_VIEWS)/dm_lane_insertion_slow.txt $(DEMATCHER_VIEWS)/dm_dematcher_insertion_slow.txt
 
 top-synth: top-netlist
 	sha256sum $(TOP_VIEWS) > $(TOP_RESULTS)/.view_inputs.new

@@ -85,7 +85,6 @@ export SCAN_EXCLUDE = *_sync/meta*
 # the top's register root and on ring_clk. Repair after the tree is ours.
 export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
 export REGISTER_DELAY_STAGES ?= 0
-export PARTITION_INSERTION_PS ?= dm_lane=325 dm_dematcher=398
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export PARTITION_SCRIPTS = $(PROJECT_DIR)/flow/scripts

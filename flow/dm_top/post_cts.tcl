@@ -57,6 +57,9 @@ proc group_arrivals {} {
 set insertion [dict create]
 foreach pair $::env(PARTITION_INSERTION_PS) {
   lassign [split $pair =] master value
+  if {![string is double -strict $value]} {
+    error "register balance: no insertion for $master in PARTITION_INSERTION_PS"
+  }
   dict set insertion $master $value
 }
 set floor 0.0

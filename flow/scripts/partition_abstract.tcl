@@ -85,3 +85,19 @@ close $library_out
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $results/$design.lef
 }
+
+# mean clock arrival at the flops behind the clock pin (clock gates aside),
+# which the top's clock balance adds to the arrival at the pin
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+if {$arrivals eq {}} {
+  error "abstract: no register clock pin"
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set insertion [open $results/${design}_insertion_$corner.txt w]
+puts $insertion [format %.0f $mean]
+close $insertion
+puts [format "abstract: mean register clock arrival %.1f ps over %d pins, from %.1f to %.1f ps" \
+  $mean [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]

@@ -1,10 +1,15 @@
 # Timing repair on the routed database
-# It always starts from the router's own result, so that a second run
-# repeats the first.
+# It always starts from the router's own result before fill, so that a
+# second run repeats the first. Parasitics come from a session of their own
+# (partition_extract.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design 5_2_route.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+# The flow's stages set the cells that repair may not use themselves, and
+# this session must too, or repair picks the weak xp buffers.
+set_dont_use $::env(DONT_USE_CELLS)
 
 set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
@@ -12,11 +17,8 @@ set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports scan_en]
 
 # parasitics of the routed wires, the same in both corners
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
-write_spef $spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_input.spef
 }
 puts "before the repair:"
 report_worst_slack -max -digits 1
@@ -43,8 +45,12 @@ proc eco_snapshot { block } {
 }
 lassign [eco_snapshot $block] places_before pins_before
 
-remove_fillers
 global_route -start_incremental
+repair_design_helper
+
+# The first repair works from estimated wires, so a second pass keeps a
+# margin.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing_helper -setup
 if {[catch {repair_timing_helper -hold} message]} {
   puts "hold repair stopped: $message"
@@ -54,8 +60,7 @@ detailed_placement
 check_placement -verbose
 
 # nets whose pins changed or whose instances moved lose their wires, so the
-# router draws them again. The global router has already taken up most of
-# them once their instances moved.
+# router draws them again
 lassign [eco_snapshot $block] places_after pins_after
 set touched {}
 foreach inst [$block getInsts] {
@@ -88,12 +93,23 @@ foreach name [dict keys $touched] {
 puts "eco: [dict size $touched] nets touched, $rewired wires taken up"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set report [open $drc_report]
+set markers [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+puts "eco: $markers detailed-route markers left"
+if {$markers > 0} {
+  error "eco: the detailed route left $markers markers ($drc_report)"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
+# slack after the repair, read from the new wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
 write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
@@ -102,4 +118,3 @@ puts "after the repair:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
