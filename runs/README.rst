@@ -39,6 +39,12 @@ dm_lane      same                                   routed       +8.0      0    
 dm_dematcher engine fences, old grid                global route -         -         -           6652     -       10th extra pass; stopped
 dm_dematcher engine fences, new grid (trial)        global route -         -         -           841      -       grid rebuilt on the fenced tree
 dm_dematcher same, memories flipped                 global route -         -         -           1893     -       10th extra pass; flip reverted
+dm_lane      repair on the routed database          routed       +18.8     0         +9.6        0        0       59 hold and 28 slew buffers; sign-off run
+dm_dematcher committed combination, full run        clock tree   -0.7      -0.8      +6.8        -        -       1,245 hold buffers; groups 442 to 459 ps
+dm_dematcher same, clock nets at normal spacing     global route -         -         -           329      -       15 extra passes
+dm_dematcher same, 20 router passes                 detailed     -         -         -           329      11355   third pass; stopped, over 20 min a pass
+dm_top       lane final views, dematcher tree views clock tree   -61.0     -         +10.3       -        -       top groups 740 to 748 ps
+dm_top       same                                   routed       -68.8     -7892.4   met         0        0       GDS merge waits for the dematcher
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against

@@ -58,12 +58,61 @@ doubled it, so the committed flow keeps them upright. The flipped run's
 tree had setup +9.6 ps, hold +8.2 ps with 936 hold buffers, and clock
 groups at 421 to 445 ps with 416 buffers.
 
+Full run of the committed combination
+-------------------------------------
+
+The committed combination was then run in full (``make dm_dematcher-final
+PARTITION_THREADS=8``). After the tree, setup was -0.7 ps and hold +6.8 ps
+with 1,245 hold buffers, and the clock balance gave 105 groups at 442 to
+459 ps with 404 buffers. The global route's overflow fell with the extra
+passes, but not to zero:
+
+=================================== ======== ======== ========
+run                                 pass 5   pass 10  pass 15
+=================================== ======== ======== ========
+committed combination, full run     903      379      212
+same, clock nets at normal spacing  888      350      408
+=================================== ======== ======== ========
+
+With overflow left after its passes, the global router takes the double
+spacing off one clock net and runs all of its passes again, one net at a
+time. Three such rounds of 25 passes took 50 minutes without an end, so
+the 178 clock nets with a non-default rule now keep the usual spacing from
+the start, and the global route stops after 15 passes with its overflow
+(``flow/dm_dematcher/global_route.tcl``). The last report had 329
+overflows, 189 of them horizontal in copy B at x = 300 to 340 um above
+the west memory, where the channel's row register meets the engines, and
+most of the rest in copy A where the read data enters the channel. Two
+of the flow's later steps had to be kept from stopping on that overflow:
+the incremental route round the power recovery (off here) and the antenna
+repair (the kit has no antenna rules). The detailed router is capped at
+20 passes.
+
+Detailed route
+--------------
+
+The detailed route started from that global route did not converge within
+the session. Its first three passes took 25, 27 and about 20 minutes on 8
+threads:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 28259.
+  [INFO DRT-0199]   Number of violations = 11040.
+  [INFO DRT-0199]   Number of violations = 11355.
+
+It was stopped there and started again with two passes only
+(``make dm_dematcher-final PARTITION_THREADS=10
+PARTITION_ROUTE_ARGS_dm_dematcher=DETAILED_ROUTE_END_ITERATION=2``), so that a
+routed database, dirty as it is, stands for the next passes to start from.
+Whether that run reached a database and a GDS before the session ended is
+given in the closing note of the runs' record, not here.
+
 Open
 ----
 
-The committed combination (fences, new grid and reserve, memories upright)
-has been routed only as the trial above and not as a full run. The
-remaining overflow sits where 512 read bits a copy enter a 45 um channel
-that also feeds twelve engines with the whole row, so the next steps are in
-the floorplan: a wider engine channel, or the row register split between
-the channel's two halves, judged at global route.
+The dematcher has no clean route, no GDS from a clean route and no sign-off
+run. The overflow that is left sits where a 510-bit row meets twelve engines
+in a 45 um channel, in both copies, so the next steps are in the floorplan:
+a wider engine channel, or the row register split between the channel's two
+halves, judged at global route.

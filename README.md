@@ -12,12 +12,13 @@ what is seen at its ports and registers in `doc/interface.rst`.
 ![Top level, placed](runs/dm_top/placement.png)
 
 The design is not signed off. Every level has full scan, its own clock tree
-scripts and a clock tree. The lane routes clean (0 detailed-route markers)
-and has a GDS and a full sign-off run; the top's route is from the first
-pass, on the partitions' tree-stage views; the dematcher's global route
-still overflows, so it has no routed database or GDS, and the top has no
-complete GDS either. Timing figures are at SS (setup) and FF (hold) with
-the 5% derates and 30 / 8 ps of uncertainty, and the memories have
+scripts and a clock tree. The lane routes clean, is repaired on its routed
+database and has a GDS and a full sign-off run (see `runs/dm_lane`). The
+dematcher's global route ends with 329 overflows and its detailed route has
+not finished, so it has no GDS yet. The top is routed clean (0 markers) on
+the lane's final views and the dematcher's tree-stage views, and its GDS
+waits for the dematcher's. Timing figures are at SS (setup) and FF (hold)
+with the 5% derates and 30 / 8 ps of uncertainty, and the memories have
 typical-only views, so every figure that rests on them is an estimate. The
 runs are in `runs/README.rst`.
 
@@ -29,27 +30,27 @@ runs are in `runs/README.rst`.
 | RX labels per clock | 12 | 12.00 | bench workload, `make bench` |
 | TX latency | at most 9 clocks | 8 | bench workload and short words; model, `runs/latency` |
 | RX latency | at most 10 clocks | 8 | bench workload and short words; model, `runs/latency` |
-| bench runs | all pass | 12 of 12 | `make bench` |
+| bench runs | all pass | top 12 of 12, lane 3 of 3, dematcher 4 of 4 | `make bench`; `signoff run signoff/NAME.toml --only bench` |
 | line and branch coverage | 90% | lines 100%, branches 99.1% | `make bench` |
-| mutants, all modules | 26 of 30 | 30 of 30 | `make bench` |
-| mutants, control logic | 14 of 20 | 16 of 20 | `make bench` |
+| mutants, all modules | 26 of 30 | top 30, lane 27, dematcher 25 of 30 | `make bench`; `signoff run signoff/NAME.toml --only mutants` |
+| mutants, control logic | 14 of 20 | top 16, lane 20, dematcher 18 of 20 | same |
 | four-state reset simulation | no control output unknown after reset | passes; fails on an RTL copy without the run reset | `make reset-xcheck reset-xcheck-bad` |
 | scan chains | one per partition, four at the top | lane 1,350 flops, dematcher 4,114, top chain 2 990 and chain 3 145 of its own | `flow/scripts/scan_insert.tcl`, `scan_chains.txt` beside each database |
-| scan shift simulation | every chain, final netlist | lane final netlist passes (1,350 flops); top passes on its first-pass netlist; dematcher has no final netlist | `make scan-shift-NAME`, `make scan-shift-bad` |
+| scan shift simulation | every chain, final netlist | lane final netlist passes (1,350 flops, after the repair on the routed database); top and dematcher not run on final netlists (the dematcher has none) | `make scan-shift-NAME`, `make scan-shift-bad` |
 | lane setup slack after the tree (SS) | no worse than -50 ps | +72.0 ps | `make dm_lane-cts`, `runs/dm_lane/route.rst` |
 | lane hold slack after the tree (FF) | no worse than 0 | +10.4 ps (665 hold buffers) | same |
-| lane slack, routed (sign-off) | 0 | setup met at every corner; hold -23.3 ps at FF on 5 of 3,321 endpoints (scan paths) | `signoff run signoff/dm_lane.toml`, `runs/dm_lane/signoff.txt` |
-| dematcher setup / hold after the tree | as above | +9.6 ps / +8.2 ps (936 hold buffers), memories flipped | `runs/dm_dematcher/route.rst` |
-| top setup slack after the tree (SS) | no worse than -50 ps | -47.1 ps (TNS -3,122.6 ps) on the partitions' tree views | `runs/dm_top/clock_tree.rst` |
-| flat clock insertion | at most 595 ps | about 660 ps at the top's registers, 637 to 710 ps at the partitions' (estimate at the tree stage) | `runs/dm_top/clock_tree.rst` |
-| top's own registers | within 40 ps | group means 658 to 664 ps | same |
-| global route overflow | 0 | top 0, lane 0, dematcher 841 at the 10th extra pass (trial), 1,893 in the last full run | `runs/dm_dematcher/route.rst` |
-| detailed route violations | 0 | lane 0, top 0 (first pass); dematcher not routed | `make dm_lane-final`, `make top-final` |
+| lane slack, routed (sign-off) | 0 | setup and hold met at every corner after the repair on the routed database (flow: setup +18.8 ps, hold +9.6 ps) | `signoff run signoff/dm_lane.toml`, `runs/dm_lane/signoff.txt` |
+| dematcher setup / hold after the tree | as above | -0.7 ps / +6.8 ps (1,245 hold buffers) | `make dm_dematcher-cts`, `runs/dm_dematcher/route.rst` |
+| top setup slack, routed (SS) | no worse than -50 ps | -68.8 ps (TNS -7,892 ps, 157 endpoints; `tx_pl_valid` into the unpacker) on the lane's final and the dematcher's tree-stage views; hold met | `make top-route`, flow's final report |
+| flat clock insertion | at most 595 ps | about 744 ps at the top's registers, 620 ps at the lanes' and 735 ps at the dematcher's (top's clock balance with each partition's mean from its view); flat check not run | `make top-cts` log |
+| top's own registers | within 40 ps | group means 740 to 748 ps | same |
+| global route overflow | 0 | top 0, lane 0, dematcher 329 after 15 passes | `runs/dm_dematcher/route.rst` |
+| detailed route violations | 0 | lane 0 (and 0 after the repair), top 0; dematcher not finished | `make dm_lane-final`, `make top-route` |
 | static IR drop | partitions 2%, top 1% | lane VDD 0.67%, VSS 0.87%; dematcher and top not run | `signoff run signoff/dm_lane.toml` |
 | outline | 2:1 | 429.84 x 214.92 um, 2.000 | `make top-floorplan-check` |
 | partition utilization | 46% | lane 45.7% routed (2,341.3 um2 of cells and 3,346.3 um2 of macros over 12,453.2 um2), dematcher 45.4% (placed, first pass) | sign-off placement; `make top-floorplan-check` |
 | channels | at most 12 um | 11.664, 11.232, 10.8 um | `make top-floorplan-check` |
-| SLVT share | at most 35% | lane 24.6% (routed), top 0.0%, dematcher 30.4% (placed, first pass) | `make vt-check`; `make NAME-report` |
+| SLVT share | at most 35% | lane 24.6%, top 0.0% (routed); dematcher not routed | `make vt-check` |
 | cells (first synthesis) | about 114,000 | 115,290 at LANE_PAIRS = 3 | `runs/cell_counts.rst` |
 
 IR drop, DRC, LVS and the full sign-off of every level have not passed;
@@ -57,27 +58,21 @@ what ran is listed in the closing section of `runs/README.rst`.
 
 ## Known weaknesses
 
-These are open after the second pass through the flow:
+These are open after the third pass through the flow:
 
-* The dematcher does not route. With the engines fenced to their table
-  copies, the sparser grid and the global-route reserve, a trial global
-  route came down from 2,362 to about 900 overflows, which sit where the
-  memories' read data enters copy A's channel (`runs/dm_dematcher/route.rst`).
-  The committed combination has not been run in full. The dematcher has no
-  GDS and no sign-off run, and so the top has no complete GDS either.
-* The lane misses hold by up to 23.3 ps at FF on 5 scan paths in sign-off.
-  The repair on the routed database (`make dm_lane-eco`) fixed them in its
-  repair step, but its detailed route reported 411,635 markers at 30% of
-  the first pass and is off in the flow (`PARTITION_ECO = 0`).
-* Clock insertion is over budget everywhere: the trunk reaches the lane pins
-  at 312 ps (budget 300), the partitions add 335 to 445 ps (budget 250), and
-  flat insertion reached 705 ps against 595 in the first pass
-  (`runs/flat_timing`). Flat timing has not run on the new lane.
-* The top was routed on the partitions' tree-stage views of the first pass,
-  and has not been built again on the new lane.
-* The top's `tx_pl_valid` capture path missed setup by about 29 ps in the
-  first pass's flat timing.
-* The top's and the dematcher's full sign-off runs have not been made.
+* The dematcher does not route clean. Its global route keeps 329 overflows
+  after 15 passes, most of them in copy B's channel above the west memory,
+  and its detailed route stayed at about 11,000 markers in its second and
+  third passes, 20 to 27 minutes each (`runs/dm_dematcher/route.rst`). It
+  has no GDS, no views from a routed database and no sign-off run, and so
+  the top has no complete GDS either.
+* The top misses setup by 68.8 ps on the `tx_pl_valid` capture into the
+  unpacker, on the dematcher's tree-stage views.
+* Clock insertion is over budget: the top's registers are balanced to the
+  dematcher's, at about 744 ps against 595, and the lanes' registers sit at
+  about 620 ps, so the skew between them is over 100 ps. Flat timing and the
+  flat skew check have not run on final netlists.
+* The dematcher catches 25 of 30 of its own mutants, one short of the bar.
 
 The bench kills 30 of 30 mutants over all modules and 16 of 20 in control
 logic (`signoff run signoff/dm_top.toml --only lock,design,bench,coverage,mutants`,
