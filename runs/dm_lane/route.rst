@@ -77,10 +77,10 @@ detailed-route markers              0
 setup, flow's final report          +8.0 ps (router), +18.8 ps (after repair)
 hold, flow's final report (fast)    -19.3 ps (router), +9.6 ps (after repair)
 SLVT share                          24.6% (``make vt-check``)
-static IR drop (sign-off)           VDD 0.67%, VSS 0.87% (limit 2%)
-utilization                         45.7% (cells and macros over the core)
+static IR drop (sign-off)           VDD 0.66%, VSS 0.87% (limit 2%), after the repair
+utilization                         46.1% (sign-off, after the repair)
 scan shift, final netlist           1,350 flops, 256 bits, pass
-sign-off                            see ``signoff.txt``
+sign-off                            PASS (``signoff.txt``)
 =================================== ==============================
 
 The first sign-off run of the router's database (``signoff run
@@ -129,6 +129,11 @@ pins over the slew limit (SS)       43 (sign-off)   0
 detailed-route markers              0               0
 =================================== =============== ===============
 
-The sign-off run of the repaired database is in ``signoff.txt``.
+The repaired database is signed off (``signoff run signoff/dm_lane.toml -j 4
+--record``, ``signoff.txt``): SIGNOFF PASS, 27 checks passed in both modes
+at SS, TT and FF, IR drop 0.66% on VDD and 0.87% on VSS, utilization
+46.1%.
+
+The picture shows the router's database, before the repair.
 
 .. image:: routed.png

@@ -13,7 +13,8 @@ what is seen at its ports and registers in `doc/interface.rst`.
 
 The design is not signed off. Every level has full scan, its own clock tree
 scripts and a clock tree. The lane routes clean, is repaired on its routed
-database and has a GDS and a full sign-off run (see `runs/dm_lane`). The
+database and is signed off (`SIGNOFF PASS` in both modes at every corner,
+`runs/dm_lane/signoff.txt`). The
 dematcher's global route ends with 329 overflows and its detailed route has
 not finished, so it has no GDS yet. The top is routed clean (0 markers) on
 the lane's final views and the dematcher's tree-stage views, and its GDS
@@ -46,15 +47,15 @@ runs are in `runs/README.rst`.
 | top's own registers | within 40 ps | group means 740 to 748 ps | same |
 | global route overflow | 0 | top 0, lane 0, dematcher 329 after 15 passes | `runs/dm_dematcher/route.rst` |
 | detailed route violations | 0 | lane 0 (and 0 after the repair), top 0; dematcher not finished | `make dm_lane-final`, `make top-route` |
-| static IR drop | partitions 2%, top 1% | lane VDD 0.67%, VSS 0.87%; dematcher and top not run | `signoff run signoff/dm_lane.toml` |
+| static IR drop | partitions 2%, top 1% | lane VDD 0.66%, VSS 0.87%; dematcher and top not run | `signoff run signoff/dm_lane.toml` |
 | outline | 2:1 | 429.84 x 214.92 um, 2.000 | `make top-floorplan-check` |
-| partition utilization | 46% | lane 45.7% routed (2,341.3 um2 of cells and 3,346.3 um2 of macros over 12,453.2 um2), dematcher 45.4% (placed, first pass) | sign-off placement; `make top-floorplan-check` |
+| partition utilization | 46% | lane 46.1% routed (sign-off's placement check, after the repair), dematcher 45.4% (placed, first pass) | sign-off placement; `make top-floorplan-check` |
 | channels | at most 12 um | 11.664, 11.232, 10.8 um | `make top-floorplan-check` |
 | SLVT share | at most 35% | lane 24.6%, top 0.0% (routed); dematcher not routed | `make vt-check` |
 | cells (first synthesis) | about 114,000 | 115,290 at LANE_PAIRS = 3 | `runs/cell_counts.rst` |
 
-IR drop, DRC, LVS and the full sign-off of every level have not passed;
-what ran is listed in the closing section of `runs/README.rst`.
+The lane passes every sign-off check. The dematcher and the top have had
+no full sign-off run, so their IR drop, DRC and LVS are not judged.
 
 ## Known weaknesses
 
