@@ -104,9 +104,9 @@ threads:
 It was stopped there and started again with two passes only
 (``make dm_dematcher-final PARTITION_THREADS=10
 PARTITION_ROUTE_ARGS_dm_dematcher=DETAILED_ROUTE_END_ITERATION=2``), so that a
-routed database, dirty as it is, stands for the next passes to start from.
-Whether that run reached a database and a GDS before the session ended is
-given in the closing note of the runs' record, not here.
+routed database, dirty as it is, would stand for the next passes to start
+from. That run was still in its second pass when the session ended, so the
+dematcher has no routed database yet.
 
 Open
 ----
