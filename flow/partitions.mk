@@ -20,7 +20,8 @@ partition_flow = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   $(PARTITION_ROUTE_ARGS_$(1))
 
 # The dematcher's detailed route starts from a global route with overflow,
-# so its passes are capped to keep the run within about two hours.
+# so its passes are capped, and a route that does not converge still ends
+# with a database for the next passes to start from.
 PARTITION_ROUTE_ARGS_dm_dematcher = DETAILED_ROUTE_END_ITERATION=20
 
 partition_results = build/$(1)/results/asap7/$(1)/base
