@@ -45,6 +45,7 @@ dm_dematcher same, clock nets at normal spacing     global route -         -    
 dm_dematcher same, 20 router passes                 detailed     -         -         -           329      11355   third pass; stopped, over 20 min a pass
 dm_top       lane final views, dematcher tree views clock tree   -61.0     -         +10.3       -        -       top groups 740 to 748 ps
 dm_top       same                                   routed       -68.8     -7892.4   met         0        0       GDS merge waits for the dematcher
+dm_dematcher same, capped at pass 2                  detailed     -         -         -           329      11355   dirty GDS; scan shift passes
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against

@@ -104,9 +104,11 @@ threads:
 It was stopped there and started again with two passes only
 (``make dm_dematcher-final PARTITION_THREADS=10
 PARTITION_ROUTE_ARGS_dm_dematcher=DETAILED_ROUTE_END_ITERATION=2``), so that a
-routed database, dirty as it is, would stand for the next passes to start
-from. That run was still in its second pass when the session ended, so the
-dematcher has no routed database yet.
+routed database, dirty as it is, stands for the next passes to start from.
+Its passes gave the same counts as above (28,259, 11,040 and 11,355, since
+the cap counts from pass 0), and it wrote the final database, netlist, SPEF
+and a GDS with those markers. The scan shift of its final netlist passes
+(4,114 flops, ``make scan-shift-dm_dematcher``).
 
 Open
 ----

@@ -1,29 +1,21 @@
-Flat timing, first run
-======================
+Flat timing on the final netlists
+=================================
 
-``checks/timing`` linked the top's routed database of the first top route
-(its ``6_final.v`` and ``6_final.spef``) with the lane's and the dematcher's
-clock tree databases (``4_cts``, netlists written from them and parasitics
-estimated from placement), because neither partition was routed yet. So
-these figures are estimates. The two summaries beside this file are the
-scripts' own output (``make flat-timing clock-skew`` with the partitions'
-netlist and SPEF variables pointed at the tree-stage files).
+``make flat-timing`` linked the final netlists and SPEF of the top (routed on
+the lane's final views and the dematcher's tree-stage views), of the lane
+(after its repair on the routed database) and of the dematcher (its two-pass
+detailed route, with about 11,000 router markers left, so its parasitics are
+those of a dirty route). ``flat_timing_summary.txt`` is the script's own
+output. The first run, on tree-stage partitions, is in ``first_run``.
 
 ========== ============ ============ ============ ============
 mode       setup WNS    setup TNS    hold WNS     hold failing
 ========== ============ ============ ============ ============
-func, SS   -28.8 ps     -1,502 ps    -133.8 ps    2,276
-func, FF   +170.7 ps    0            -165.2 ps    3,841
-shift, SS  +819.1 ps    0            -133.8 ps    2,282
-shift, FF  +914.1 ps    0            -165.2 ps    3,848
+func, SS   -73.6 ps     -9,096 ps    -59.2 ps     765
+func, FF   +114.9 ps    0            -50.5 ps     42
+shift, SS  +797.7 ps    0            -74.7 ps     771
+shift, FF  +906.8 ps    0            -56.5 ps     49
 ========== ============ ============ ============ ============
 
-The worst setup path is ``tx_pl_valid`` into the unpacker. The hold misses
-are inside the partitions, whose hold repair is left to the routed
-database, and the worst is at the lanes' ``u_rows/u_ram/u_high`` memory
-clock, which hangs on a free leaf 121 um away (338 ps of slew and 150 ps of
-wire on that pin).
-
-Clock insertion at SS reaches 704.6 ps against the 595 ps limit, flat skew
-is 161.4 ps against 100 ps, and the top's own registers spread over 53.7 ps
-against 40 ps. All three fail. ring_clk spreads over 2.2 ps.
+The flat clock skew check (``make clock-skew``) was not run on these
+netlists.

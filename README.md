@@ -14,11 +14,11 @@ what is seen at its ports and registers in `doc/interface.rst`.
 The design is not signed off. Every level has full scan, its own clock tree
 scripts and a clock tree. The lane routes clean, is repaired on its routed
 database and is signed off (`SIGNOFF PASS` in both modes at every corner,
-`runs/dm_lane/signoff.txt`). The
-dematcher's global route ends with 329 overflows and its detailed route has
-not finished, so it has no GDS yet. The top is routed clean (0 markers) on
-the lane's final views and the dematcher's tree-stage views, and its GDS
-waits for the dematcher's. Timing figures are at SS (setup) and FF (hold)
+`runs/dm_lane/signoff.txt`). The dematcher's global route ends with 329
+overflows, and its detailed route, stopped after three passes, left about
+11,000 markers in a dirty GDS. The top is routed clean (0 markers) on the
+lane's final views and the dematcher's tree-stage views, and its GDS merge
+has not been run. Timing figures are at SS (setup) and FF (hold)
 with the 5% derates and 30 / 8 ps of uncertainty, and the memories have
 typical-only views, so every figure that rests on them is an estimate. The
 runs are in `runs/README.rst`.
@@ -37,7 +37,7 @@ runs are in `runs/README.rst`.
 | mutants, control logic | 14 of 20 | top 16, lane 20, dematcher 18 of 20 | same |
 | four-state reset simulation | no control output unknown after reset | passes; fails on an RTL copy without the run reset | `make reset-xcheck reset-xcheck-bad` |
 | scan chains | one per partition, four at the top | lane 1,350 flops, dematcher 4,114, top chain 2 990 and chain 3 145 of its own | `flow/scripts/scan_insert.tcl`, `scan_chains.txt` beside each database |
-| scan shift simulation | every chain, final netlist | lane final netlist passes (1,350 flops, after the repair on the routed database); top and dematcher not run on final netlists (the dematcher has none) | `make scan-shift-NAME`, `make scan-shift-bad` |
+| scan shift simulation | every chain, final netlist | lane (1,350 flops) and dematcher (4,114 flops, its dirty route) final netlists pass; top not finished | `make scan-shift-NAME`, `make scan-shift-bad` |
 | lane setup slack after the tree (SS) | no worse than -50 ps | +72.0 ps | `make dm_lane-cts`, `runs/dm_lane/route.rst` |
 | lane hold slack after the tree (FF) | no worse than 0 | +10.4 ps (665 hold buffers) | same |
 | lane slack, routed (sign-off) | 0 | setup and hold met at every corner after the repair on the routed database (flow: setup +18.8 ps, hold +9.6 ps) | `signoff run signoff/dm_lane.toml`, `runs/dm_lane/signoff.txt` |
@@ -46,7 +46,7 @@ runs are in `runs/README.rst`.
 | flat clock insertion | at most 595 ps | about 744 ps at the top's registers, 620 ps at the lanes' and 735 ps at the dematcher's (top's clock balance with each partition's mean from its view); flat check not run | `make top-cts` log |
 | top's own registers | within 40 ps | group means 740 to 748 ps | same |
 | global route overflow | 0 | top 0, lane 0, dematcher 329 after 15 passes | `runs/dm_dematcher/route.rst` |
-| detailed route violations | 0 | lane 0 (and 0 after the repair), top 0; dematcher not finished | `make dm_lane-final`, `make top-route` |
+| detailed route violations | 0 | lane 0 (and 0 after the repair), top 0; dematcher 11,355 after three passes | `make dm_lane-final`, `make top-route` |
 | static IR drop | partitions 2%, top 1% | lane VDD 0.66%, VSS 0.87%; dematcher and top not run | `signoff run signoff/dm_lane.toml` |
 | outline | 2:1 | 429.84 x 214.92 um, 2.000 | `make top-floorplan-check` |
 | partition utilization | 46% | lane 46.1% routed (sign-off's placement check, after the repair), dematcher 45.4% (placed, first pass) | sign-off placement; `make top-floorplan-check` |
