@@ -38,7 +38,7 @@ it went into the flow (markers counted as the router's first pass went on):
 run                                                 at 30%  at 70%  at 80%
 =================================================== ======= ======= =======
 target density 0.45 (placed again)                  3,684   6,801   10,229
-same, M5 straps every 5.4 um instead of 2.16 um      3,074   stopped stopped
+same, M5 straps every 5.4 um instead of 2.16 um     3,074   stopped stopped
 same, 0.5 of M2 and 0.4 of M3 kept in reserve        2,954   5,344   stopped
 both                                                2,415   4,359   6,440
 =================================================== ======= ======= =======
