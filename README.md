@@ -37,7 +37,7 @@ runs are in `runs/README.rst`.
 | mutants, control logic | 14 of 20 | top 16, lane 20, dematcher 18 of 20 | same |
 | four-state reset simulation | no control output unknown after reset | passes; fails on an RTL copy without the run reset | `make reset-xcheck reset-xcheck-bad` |
 | scan chains | one per partition, four at the top | lane 1,350 flops, dematcher 4,114, top chain 2 990 and chain 3 145 of its own | `flow/scripts/scan_insert.tcl`, `scan_chains.txt` beside each database |
-| scan shift simulation | every chain, final netlist | lane (1,350 flops) and dematcher (4,114 flops, its dirty route) final netlists pass; top not finished | `make scan-shift-NAME`, `make scan-shift-bad` |
+| scan shift simulation | every chain, final netlist | lane (1,350 flops), dematcher (4,114 flops, its dirty route) and top (four chains, with both partitions' final netlists) pass | `make scan-shift-NAME`, `make scan-shift-bad` |
 | lane setup slack after the tree (SS) | no worse than -50 ps | +72.0 ps | `make dm_lane-cts`, `runs/dm_lane/route.rst` |
 | lane hold slack after the tree (FF) | no worse than 0 | +10.4 ps (665 hold buffers) | same |
 | lane slack, routed (sign-off) | 0 | setup and hold met at every corner after the repair on the routed database (flow: setup +18.8 ps, hold +9.6 ps) | `signoff run signoff/dm_lane.toml`, `runs/dm_lane/signoff.txt` |
