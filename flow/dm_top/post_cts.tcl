@@ -110,5 +110,47 @@ dict for {group mean} [group_arrivals] {
 global_connect
 detailed_placement
 
+# scan output buffers
+# The restitch below moves each chain's end buffer to the chain's new last
+# flop, but the buffers that placement put between it and its port stay
+# where the old chain ended. Chain 2's output then ran from the southwest
+# corner to x = 395 um and back (setup -243.8 ps at scan_out[2], 4_cts).
+# Those buffers are taken out here, up to the port's own output buffer,
+# and the repair below buffers the new, short net again where it needs to.
+proc scan_output_unbuffer {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match scan_out_buffer_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    while {[llength [$net getBTerms]] == 0} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        error "scan: [$net getName] after [$inst getName] has [llength $loads] loads"
+      }
+      set next [[lindex $loads 0] getInst]
+      if {[string match output* [$next getName]] || ![string match BUF* [[$next getMaster] getName]]} {
+        break
+      }
+      set out [[$next findITerm Y] getNet]
+      odb::dbInst_destroy $next
+      [$inst findITerm Y] disconnect
+      odb::dbNet_destroy $net
+      [$inst findITerm Y] connect $out
+      set net $out
+      incr removed
+    }
+  }
+  puts "scan: $removed buffers between the chain ends and their ports removed"
+}
+scan_output_unbuffer
+
 # common repair
 source $::env(PARTITION_SCRIPTS)/partition_post_cts.tcl
