@@ -42,7 +42,7 @@ TOP_INPUTS = $(TOP_RESULTS) \
 	  $(sort $(wildcard rtl/*.sv)) flow/dm_top/config.mk flow/dm_top/synth_blackboxes.tcl \
 	  constraints/dm_top.func.sdc -- \
 	  flow/dm_top/config.mk flow/dm_top/floorplan.tcl flow/dm_top/pins.tcl flow/dm_top/pdn.tcl \
-	  flow/dm_top/place_repair.tcl flow/dm_top/release_unpacker.tcl constraints/dm_top.func.sdc \
+	  flow/dm_top/place_repair.tcl constraints/dm_top.func.sdc \
 	  $(addprefix flow/scripts/,scan_insert.tcl scan_swap_hook.tcl scan_stitch_hook.tcl) -- \
 	  flow/dm_top/pre_cts.tcl flow/dm_top/clock_trunk.tcl flow/dm_top/post_cts.tcl \
 	  $(addprefix flow/scripts/,partition_post_cts.tcl macro_clock.tcl clock_balance.tcl)

@@ -51,22 +51,16 @@ place_macro -macro_name [$south_buffer getName] \
 place_macro -macro_name [$north_buffer getName] \
   -location [list $north_left [partition_row_below [expr {$core_top - $buffer_height}]]] -orientation MY
 
-# routing room above the memories
+# routing room above copy A
 # The strip above copy A's east macro carries its read data round to the
-# engines east of it, and the strips above both west macros carry the
-# engines' results and the RX samples west, over macros that leave only M5
-# and M6 free. With engines placed in the west strips, the global route kept
-# 353 overflows after its 15 extra passes, most of them horizontal above
-# copy B's west macro; with the three strips kept free of logic it kept 43.
-# Copy B's east strip stays open to logic, next to the RX inputs. A soft
-# placement blockage keeps logic out of a strip. A hard one would also cover
-# the well taps in its rows, which detailed placement then rejects.
-foreach ram [list [lindex $copy_a 0] [lindex $copy_a 1] [lindex $copy_b 0]] {
-  set box [$ram getBBox]
-  set strip [odb::dbBlockage_create [ord::get_db_block] [$box xMin] [$box yMax] \
-    [$box xMax] [ord::microns_to_dbu $core_top]]
-  $strip setSoft
-}
+# engines east of it, and overflowed at global route with cells in it. A
+# soft placement blockage keeps logic out of the strip. A hard one would also
+# cover the well taps in its rows, which detailed placement then rejects.
+set east_ram [lindex $copy_a 1]
+set east_box [$east_ram getBBox]
+set strip [odb::dbBlockage_create [ord::get_db_block] [$east_box xMin] [$east_box yMax] \
+  [$east_box xMax] [ord::microns_to_dbu $core_top]]
+$strip setSoft
 
 # engine fences
 # Each copy's row register and the engines that read it are fenced to the

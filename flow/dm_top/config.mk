@@ -68,7 +68,6 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # narrow channels, and converged at 1.02.
 export MAX_PLACE_STEP_COEF = 1.02
 export POST_RESIZE_TCL = $(TOP_DIR)/place_repair.tcl
-export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/release_unpacker.tcl
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
 

@@ -125,35 +125,3 @@ if {$rx_count == 0} {
   error "floorplan: no RX amplitude port register found"
 }
 puts "floorplan: $rx_count RX amplitude port registers in x $rx_west to $die_width um of the mid channel"
-
-# unpacker
-# The payload valid pin selects the next value of every unpacker register
-# late in the cycle. Left free, the placer spread the unpacker over the mid
-# channel towards the lanes it feeds, up to 300 um from the payload pins,
-# and the valid's fanout tree missed setup by 60 to 90 ps. The unpacker is
-# held to the north part of the west strip, as the floorplan plans it, and
-# to the mid channel up to the second lane, so that the valid travels at
-# most about 140 um from its pin, and only the unpacker's outputs to the
-# lanes run further, each with a full clock period. The strip alone was too
-# small: 120 of its cells found no place in detailed placement.
-set unpacker_south [snap [expr {[ord::dbu_to_microns [[$dematcher getBBox] yMax]] + $halo}] $row_height up]
-set unpacker_east [snap [expr {$band_x - $halo}] $site_width down]
-set unpacker_channel_north [snap [expr {[ord::dbu_to_microns [[[lindex $lanes 0] getBBox] yMin]] - $halo}] $row_height down]
-set unpacker_channel_east [ord::dbu_to_microns [[[lindex $lanes 1] getBBox] xMin]]
-set unpacker_region [odb::dbRegion_create $block unpacker]
-odb::dbBox_create $unpacker_region 0 [ord::microns_to_dbu $unpacker_south] \
-  [ord::microns_to_dbu $unpacker_east] [ord::microns_to_dbu $die_height]
-odb::dbBox_create $unpacker_region [ord::microns_to_dbu $unpacker_east] [ord::microns_to_dbu $unpacker_south] \
-  [ord::microns_to_dbu $unpacker_channel_east] [ord::microns_to_dbu $unpacker_channel_north]
-set unpacker_group [odb::dbGroup_create $unpacker_region unpacker]
-set unpacker_count 0
-foreach inst [$block getInsts] {
-  if {[string match u_unpacker/* [$inst getName]]} {
-    $unpacker_group addInst $inst
-    incr unpacker_count
-  }
-}
-if {$unpacker_count == 0} {
-  error "floorplan: no unpacker cell found"
-}
-puts "floorplan: $unpacker_count unpacker cells in the west strip above y = $unpacker_south um and the mid channel up to x = $unpacker_channel_east um"

@@ -113,8 +113,9 @@ detailed_placement
 # scan output buffers
 # The restitch below moves each chain's end buffer to the chain's new last
 # flop, but the buffers that placement put between it and its port stay
-# where the old chain ended. Chain 2's output then ran from the southwest
-# corner to x = 395 um and back (setup -243.8 ps at scan_out[2], 4_cts).
+# where the old chain ended. In a trial with the unpacker held to the west
+# strip, chain 2's output then ran from the southwest corner to x = 395 um
+# and back (setup -243.8 ps at scan_out[2] after the tree).
 # Those buffers are taken out here, up to the port's own output buffer,
 # and the repair below buffers the new, short net again where it needs to.
 proc scan_output_unbuffer {} {

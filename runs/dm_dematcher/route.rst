@@ -110,6 +110,43 @@ the cap counts from pass 0), and it wrote the final database, netlist, SPEF
 and a GDS with those markers. The scan shift of its final netlist passes
 (4,114 flops, ``make scan-shift-dm_dematcher``).
 
+Floorplan trials at global route
+--------------------------------
+
+Two changes to the floorplan were tried on a copy of the flow, each placed,
+clocked and globally routed from the same synthesis (5 threads, 15 extra
+passes), against the committed floorplan rebuilt in the same session:
+
+========================================== ============= ===== ======== ============== ==================
+floorplan                                  setup, tree   hold  overflow router passes  outcome
+                                                         bufs. pass 15  0, 1, 2
+========================================== ============= ===== ======== ============== ==================
+committed (engine channel 45 um)           -0.7 ps       1,245 408      28,259, 11,040 kept
+engine channel 80 um                       -55.0 ps      2,203 1,761    not run        stopped at pass 10
+                                                               (pass 10)
+strips above both west memories kept free  -51.6 ps      707   43       29,431, 13,863, stopped
+                                                                        15,506
+========================================== ============= ===== ======== ============== ==================
+
+The wider channel spread the engines away from the memories and packed
+their wiring at copy A's west memory's pin edge (1,423 of 1,761 overflows
+at x = 80 to 100 um, y = 0 to 32 um). Keeping logic out of the strips above
+both west memories, as above copy A's east one, cut the global route's
+overflow almost tenfold, but the detailed router's markers did not follow:
+after its first three passes it had more than the committed floorplan
+(15,506 against 11,355), mostly on M2 to M4
+(shorts, end-of-line and metal spacing). That points to the density of
+pins inside the engine channel rather than to the overflow, though the
+markers' places were not read, since a stopped run writes no report. Its
+setup miss after the tree is on ``scan_out`` alone: the chain's last flop
+sits in copy B's engines and the 350 um wire to the port was left
+unbuffered. Both trials were stopped and the floorplan stays as committed.
+
+The committed floorplan was then routed again with two router passes
+(``make dm_dematcher-route PARTITION_THREADS=8
+PARTITION_ROUTE_ARGS_dm_dematcher=DETAILED_ROUTE_END_ITERATION=1``), to
+give the final database, GDS and views that the top and sign-off read.
+
 Open
 ----
 
