@@ -20,6 +20,8 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 PARTITION_INSERTION_PS = dm_lane=$(shell cat $(LANE_VIEWS)/dm_lane_insertion_slow.txt 2>/dev/null) \
   dm_dematcher=$(shell cat $(DEMATCHER_VIEWS)/dm_dematcher_insertion_slow.txt 2>/dev/null)
 
+# The memories inside the partitions have no layout of their own, the
+# register files included, so the GDS merge allows every fake macro empty.
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/dm_top/config.mk \
   PARTITION_INSERTION_PS='$(PARTITION_INSERTION_PS)' \
@@ -27,6 +29,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   LANE_VIEWS=$(LANE_VIEWS) DEMATCHER_VIEWS=$(DEMATCHER_VIEWS) \
   NUM_CORES=$(THREADS) \
   ADDITIONAL_GDS="$(LANE_VIEWS)/6_final.gds $(DEMATCHER_VIEWS)/6_final.gds" \
+  GDS_ALLOW_EMPTY='fake.*' \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 # The netlist needs no partition view, the database does. The stage guard

@@ -117,16 +117,14 @@ Two changes to the floorplan were tried on a copy of the flow, each placed,
 clocked and globally routed from the same synthesis (5 threads, 15 extra
 passes), against the committed floorplan rebuilt in the same session:
 
-========================================== ============= ===== ======== ============== ==================
-floorplan                                  setup, tree   hold  overflow router passes  outcome
-                                                         bufs. pass 15  0, 1, 2
-========================================== ============= ===== ======== ============== ==================
-committed (engine channel 45 um)           -0.7 ps       1,245 408      28,259, 11,040 kept
-engine channel 80 um                       -55.0 ps      2,203 1,761    not run        stopped at pass 10
-                                                               (pass 10)
-strips above both west memories kept free  -51.6 ps      707   43       29,431, 13,863, stopped
-                                                                        15,506
-========================================== ============= ===== ======== ============== ==================
+=========================================== =========== ============ ================ ===================== ===================
+floorplan                                   setup, tree hold buffers overflow         router passes 0, 1, 2 outcome
+=========================================== =========== ============ ================ ===================== ===================
+committed (engine channel 45 um)            -0.7 ps     1,245        408 (pass 15)    28,259, 11,040        kept
+engine channel 80 um                        -55.0 ps    2,203        1,761 (pass 10)  not run               stopped at pass 10
+strips above both west memories kept free   -51.6 ps    707          43 (pass 15)     29,431, 13,863,       stopped
+                                                                                      15,506
+=========================================== =========== ============ ================ ===================== ===================
 
 The wider channel spread the engines away from the memories and packed
 their wiring at copy A's west memory's pin edge (1,423 of 1,761 overflows
@@ -155,3 +153,18 @@ run. The overflow that is left sits where a 510-bit row meets twelve engines
 in a 45 um channel, in both copies, so the next steps are in the floorplan:
 a wider engine channel, or the row register split between the channel's two
 halves, judged at global route.
+
+Final database of this pass
+---------------------------
+
+The two-pass route left 11,040 markers (``5_route_drc.rpt``). Read by place,
+7,289 of them lie in copy A's engine channel (x = 80 to 140 um), 2,177 in
+copy B's (x = 320 to 380 um) and about 1,000 between the copies; by kind,
+5,518 are end-of-line keep-outs, 1,947 shorts and 1,216 metal spacing, on
+M2 (3,977), M4 (3,250) and M3 (2,048). That is the pattern of the lane's
+first route (``runs/dm_lane/route.rst``), which the lane cleared with a lower
+target density, more reserve on M2 and M3 and a sparser M5 grid; copy A's
+channel, which also carries copy B's results west, is the one to open first.
+The flow's final report on its parasitics gives setup -100.8 ps (TNS
+-444.7 ps; ``amp_sof`` into copy B's low memory) and 152 slew violations.
+The scan shift of its final netlist passes (4,114 flops).

@@ -61,3 +61,60 @@ The trunk script and the balance step now connect the supplies before they
 mark the buffers dont_touch. The top was rerun from the clock tree with that
 fix and was still in detailed route when the session ended. Flat timing was
 run on the first routed top (``runs/flat_timing``).
+
+Rebuilt on tree-stage views of both partitions
+----------------------------------------------
+
+The build folder was lost with the machine, so every level was built again
+from the committed files. To let the top run beside the partitions' routes,
+it was placed, clocked and routed on views taken from both partitions' tree
+databases (``make dm_lane-abstract ABSTRACT_STAGE=4_cts``, the same for the
+dematcher, copied to their own folders and passed as ``LANE_VIEWS`` and
+``DEMATCHER_VIEWS``). Their mean register arrival behind the clock pin at SS
+was 327 ps for the lane and 473 ps for the dematcher. The top's final stage
+merges the partitions' final GDS, and sign-off times the top with their
+final views.
+
+The balance step brought the three register groups to 726 to 729 ps, behind
+the dematcher's registers at about 735 ps and the lanes' at about 640 ps.
+
+The worst path after the tree was again the payload valid into the
+unpacker. The unpacker (3,306 cells, 450 um2) had been spread along the mid
+channel towards the lanes, at x = 150 to 300 um, and its lane-3 registers
+hang on the east register root, so the valid crossed about 300 um of the die
+(-85.8 ps at ``u_unpacker/pair_end[3][6]``, SS, placement parasitics). Two
+trials held the unpacker with a region that is taken off before
+legalization:
+
+============================================ ============= ======== ===================
+unpacker region                              setup, tree   hold     global route
+============================================ ============= ======== ===================
+none (committed)                             -52.9 ps      +10.1 ps 0 overflow after 3
+                                                                    extra passes
+west strip north of the mid channel, and     -18.2 ps      +10.0 ps about 42,000 at pass
+the mid channel up to the second lane                               10; stopped
+west strip north of the mid channel only     -16.0 ps      +10.0 ps 0 overflow; repair at
+                                                                    global route stuck at
+                                                                    -22.6 ps for 30 min;
+                                                                    stopped
+============================================ ============= ======== ===================
+
+The mid channel is 10.8 um tall and carries every signal between the top
+and the lanes, so filling its west end with the unpacker blocked it. The
+strip alone leaves the channel free and halves the miss, but the repair
+during global route then looped on the unpacker's outputs to the far lane
+and the east amplitude outputs, and there was no time left in the session
+to finish that run. The committed flow keeps the unpacker free.
+
+The first region trial also showed a fault in the restitch after the tree:
+it moves each chain's end buffer to the new last flop, but the buffers
+that placement had put between that buffer and its port stayed where the
+old chain had ended. Chain 2's output ran from the southwest corner to
+x = 395 um and back (-243.8 ps at ``scan_out[2]``). The top's step after the
+tree now takes those buffers out before the restitch (three in the
+committed run), and the repair buffers the new, short net again.
+
+Route: global route with 0 overflow after 3 extra passes; repair during
+global route from -48.4 ps (global-route parasitics) to -44.2 ps (TNS -3,528.5 ps, 144 endpoints); 0
+markers after five router passes (3,082, 338, 175, 2, 0), 34 minutes on 3
+threads.
