@@ -49,10 +49,11 @@ dm_dematcher same, capped at pass 2                  detailed     -         -   
 dm_lane      rebuilt from the committed files       routed       +18.8     0         +9.6        0        0       same figures; sign-off PASS again
 dm_dematcher engine channel 80 um (trial)           clock tree   -55.0     -         +9.0        1761     -       2,203 hold buffers; overflow at pass 10; stopped
 dm_dematcher three memory strips free (trial)       clock tree   -51.6     -         +8.5        43       15506   707 hold buffers; third router pass; stopped
-dm_dematcher rebuilt, committed, capped at pass 1   detailed     -         -         -           408      11040   final database, GDS and views
+dm_dematcher rebuilt, committed, capped at pass 1   routed       -100.8    -444.7    -           408      11040   final database, GDS and views; sign-off run
 dm_top       tree views, unpacker to x = 116 um     clock tree   -18.2     -31.7     +10.0       42000    -       about 42,000 at pass 10; stopped
 dm_top       tree views, unpacker in west strip     clock tree   -16.0     -         +10.0       0        -       repair at global route looped; stopped
 dm_top       tree views, committed (unpacker free)  clock tree   -52.9     -         +10.1       0        0       scan output buffers fixed; routed
+dm_top       same                                   routed       -57.0     -4765.5   +4.3        0        0       GDS with the partitions' final GDS; sign-off run
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against

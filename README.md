@@ -12,16 +12,19 @@ what is seen at its ports and registers in `doc/interface.rst`.
 ![Top level, placed](runs/dm_top/placement.png)
 
 The design is not signed off. Every level has full scan, its own clock tree
-scripts and a clock tree. The lane routes clean, is repaired on its routed
-database and is signed off (`SIGNOFF PASS` in both modes at every corner,
-`runs/dm_lane/signoff.txt`). The dematcher's global route ends with 329
-overflows, and its detailed route, stopped after three passes, left about
-11,000 markers in a dirty GDS. The top is routed clean (0 markers) on the
-lane's final views and the dematcher's tree-stage views, and its GDS merge
-has not been run. Timing figures are at SS (setup) and FF (hold)
-with the 5% derates and 30 / 8 ps of uncertainty, and the memories have
-typical-only views, so every figure that rests on them is an estimate. The
-runs are in `runs/README.rst`.
+scripts, a clock tree, a routed database and a GDS, and each has had a full
+sign-off run in both modes at every corner (`runs/NAME/signoff.txt`). The
+lane routes clean, is repaired on its routed database and is signed off
+(`SIGNOFF PASS`). The dematcher's global route ends with 408 overflows
+after 15 extra passes, and its detailed route, capped at two passes, left
+11,040 markers in its GDS, so its sign-off fails on routing, DRC, LVS,
+slew and timing. The top is routed clean (0 markers) on views taken from
+both partitions' tree databases, and its GDS merges the partitions' final
+GDS; its sign-off fails on setup, IR drop, the partitions' LEF against the
+views it was built with, and the dematcher's faults. Timing figures are at
+SS (setup) and FF (hold) with the 5% derates and 30 / 8 ps of uncertainty,
+and the memories have typical-only views, so every figure that rests on
+them is an estimate. The runs are in `runs/README.rst`.
 
 ## Targets and results
 
@@ -37,42 +40,62 @@ runs are in `runs/README.rst`.
 | mutants, control logic | 14 of 20 | top 16, lane 20, dematcher 18 of 20 | same |
 | four-state reset simulation | no control output unknown after reset | passes; fails on an RTL copy without the run reset | `make reset-xcheck reset-xcheck-bad` |
 | scan chains | one per partition, four at the top | lane 1,350 flops, dematcher 4,114, top chain 2 990 and chain 3 145 of its own | `flow/scripts/scan_insert.tcl`, `scan_chains.txt` beside each database |
-| scan shift simulation | every chain, final netlist | lane (1,350 flops), dematcher (4,114 flops, its dirty route) and top (four chains, with both partitions' final netlists) pass | `make scan-shift-NAME`, `make scan-shift-bad` |
+| scan shift simulation | every chain, final netlist | lane (1,350 flops), dematcher (4,114 flops, its two-pass route) and top (four chains, with both partitions' final netlists) pass | `make scan-shift-NAME`, `make scan-shift-bad` |
 | lane setup slack after the tree (SS) | no worse than -50 ps | +72.0 ps | `make dm_lane-cts`, `runs/dm_lane/route.rst` |
 | lane hold slack after the tree (FF) | no worse than 0 | +10.4 ps (665 hold buffers) | same |
 | lane slack, routed (sign-off) | 0 | setup and hold met at every corner after the repair on the routed database (flow: setup +18.8 ps, hold +9.6 ps) | `signoff run signoff/dm_lane.toml`, `runs/dm_lane/signoff.txt` |
 | dematcher setup / hold after the tree | as above | -0.7 ps / +6.8 ps (1,245 hold buffers) | `make dm_dematcher-cts`, `runs/dm_dematcher/route.rst` |
-| top setup slack, routed (SS) | no worse than -50 ps | -68.8 ps (TNS -7,892 ps, 157 endpoints; `tx_pl_valid` into the unpacker) on the lane's final and the dematcher's tree-stage views; hold met | `make top-route`, flow's final report |
-| flat clock insertion | at most 595 ps | about 744 ps at the top's registers, 620 ps at the lanes' and 735 ps at the dematcher's (top's clock balance with each partition's mean from its view); flat check not run | `make top-cts` log |
-| top's own registers | within 40 ps | group means 740 to 748 ps | same |
-| global route overflow | 0 | top 0, lane 0, dematcher 329 after 15 passes | `runs/dm_dematcher/route.rst` |
-| detailed route violations | 0 | lane 0 (and 0 after the repair), top 0; dematcher 11,355 after three passes | `make dm_lane-final`, `make top-route` |
-| static IR drop | partitions 2%, top 1% | lane VDD 0.66%, VSS 0.87%; dematcher and top not run | `signoff run signoff/dm_lane.toml` |
+| top setup slack, routed (SS) | no worse than -50 ps | flow: -57.0 ps (TNS -4,765.5 ps; `tx_pl_valid` into the unpacker), hold +4.3 ps; sign-off: -58.6 ps on 149 endpoints at func SS, removal from `rst_n` in shift mode -77.3 ps (6 endpoints), hold in shift at FF -11.1 ps (1 endpoint) | `make top-final`, `runs/dm_top/signoff.txt` |
+| flat clock insertion | at most 595 ps | 719.6 ps at SS (all clk sinks), 477.8 ps at FF | `make clock-skew`, `runs/flat_timing` |
+| top's own registers | within 40 ps | 39.5 ps at SS, 40.0 ps at FF (flat); flat skew over all clk sinks 282.6 ps at SS, 186.7 ps at FF against 100 | same |
+| global route overflow | 0 | top 0, lane 0, dematcher 408 after 15 extra passes | `runs/dm_dematcher/route.rst` |
+| detailed route violations | 0 | lane 0 (and 0 after the repair), top 0; dematcher 11,040 after two passes | `make dm_lane-final`, `make top-route`, `make dm_dematcher-final` |
+| static IR drop | partitions 2%, top 1% | lane VDD 0.66%, VSS 0.87%; dematcher VDD 0.42%, VSS 0.42%; top VDD 0.68%, VSS 18.3% (at the trunk tap `clk_tap_u_lane_xi`) | `signoff run signoff/NAME.toml`, `runs/NAME/signoff.txt` |
 | outline | 2:1 | 429.84 x 214.92 um, 2.000 | `make top-floorplan-check` |
-| partition utilization | 46% | lane 46.1% routed (sign-off's placement check, after the repair), dematcher 45.4% (placed, first pass) | sign-off placement; `make top-floorplan-check` |
+| partition utilization | 46% | lane 46.1%, dematcher 48.5% (routed, sign-off's placement check); dematcher 45.4% placed in the first pass | sign-off placement; `make top-floorplan-check` |
 | channels | at most 12 um | 11.664, 11.232, 10.8 um | `make top-floorplan-check` |
-| SLVT share | at most 35% | lane 24.6%, top 0.0% (routed); dematcher not routed | `make vt-check` |
+| SLVT share | at most 35% | lane 24.6%, dematcher 24.9%, top 0.0% (routed) | `make vt-check` |
 | cells (first synthesis) | about 114,000 | 115,290 at LANE_PAIRS = 3 | `runs/cell_counts.rst` |
 
-The lane passes every sign-off check. The dematcher and the top have had
-no full sign-off run, so their IR drop, DRC and LVS are not judged.
+The lane passes every sign-off check. The dematcher's and the top's
+sign-off runs and what fails in them are in `runs/dm_dematcher/signoff.txt`
+and `runs/dm_top/signoff.txt`, and each failing check is a row in
+`signoff/pending`. Flat timing over the hierarchy misses setup by 109.8 ps
+and hold by 57.0 ps at func SS (`runs/flat_timing`).
 
 ## Known weaknesses
 
 These are open after the third pass through the flow:
 
-* The dematcher does not route clean. Its global route keeps 329 overflows
-  after 15 passes, most of them in copy B's channel above the west memory,
-  and its detailed route stayed at about 11,000 markers in its second and
-  third passes, 20 to 27 minutes each (`runs/dm_dematcher/route.rst`). It
-  has no GDS, no views from a routed database and no sign-off run, and so
-  the top has no complete GDS either.
-* The top misses setup by 68.8 ps on the `tx_pl_valid` capture into the
-  unpacker, on the dematcher's tree-stage views.
-* Clock insertion is over budget: the top's registers are balanced to the
-  dematcher's, at about 744 ps against 595, and the lanes' registers sit at
-  about 620 ps, so the skew between them is over 100 ps. Flat timing and the
-  flat skew check have not run on final netlists.
+* The dematcher does not route clean. Its global route keeps 408 overflows
+  after 15 extra passes, and its detailed route, capped at two passes, left
+  11,040 markers, 7,289 of them in copy A's engine channel, mostly M2
+  end-of-line keep-outs (`runs/dm_dematcher/route.rst`). Keeping logic out
+  of the strips above both west memories cut the global overflow to 43,
+  but the router's markers rose (15,506 after three passes), and a wider
+  engine channel overflowed more; both were stopped. Its sign-off run
+  fails on routing, LVS (383 shorts), slew (152 pins at SS), clock slew
+  and setup (-115.8 ps, `amp_sof` into copy B's memory) and hold (-67.9 ps,
+  771 endpoints at SS, the memories' read data).
+* The top was placed, clocked and routed on views taken from the
+  partitions' tree databases, to run beside their routes. Its GDS merges
+  their final GDS, but sign-off compares the partitions' final LEF with the
+  views the top was built with and fails `macros` on both. The top has to
+  be rebuilt on the final views.
+* The top misses setup by 58.6 ps at sign-off on the `tx_pl_valid` capture
+  into the unpacker, which the placer spreads along the mid channel. Holding
+  the unpacker to the west strip gave -16.0 ps after the tree but its
+  repair during global route did not finish in 30 minutes; adding the mid
+  channel's west end to that region blocked the channel
+  (`runs/dm_top/clock_tree.rst`).
+* The top's VSS drop is 18.3% (VDD 0.68%), at the lane trunk tap
+  `clk_tap_u_lane_xi` (56.3, 75.6 um), on the lanes' lower edge. Its cause
+  was not read in this pass.
+* In shift mode, removal from `rst_n` into the east reset synchronizer
+  misses by 77.3 ps at SS (6 endpoints).
+* Clock insertion and skew are over budget (719.6 ps and 282.6 ps at SS,
+  `runs/flat_timing`): the lanes' registers lie about 120 ps before the
+  top's, and both partitions' own sinks spread over 160 ps.
 * The dematcher catches 25 of 30 of its own mutants, one short of the bar.
 
 The bench kills 30 of 30 mutants over all modules and 16 of 20 in control
