@@ -168,3 +168,9 @@ channel, which also carries copy B's results west, is the one to open first.
 The flow's final report on its parasitics gives setup -100.8 ps (TNS
 -444.7 ps; ``amp_sof`` into copy B's low memory) and 152 slew violations.
 The scan shift of its final netlist passes (4,114 flops).
+
+The routed dematcher (``final_routing`` picture of the flow's final report,
+scaled down); the white crosses are the router's markers, thickest in
+copy A's engine channel:
+
+.. image:: routed.png

@@ -118,3 +118,14 @@ Route: global route with 0 overflow after 3 extra passes; repair during
 global route from -48.4 ps (global-route parasitics) to -44.2 ps (TNS -3,528.5 ps, 144 endpoints); 0
 markers after five router passes (3,082, 338, 175, 2, 0), 34 minutes on 3
 threads.
+
+Final stage: the merge first stopped on the register files, which have no
+layout (``LEF Cell 'fakeregfile_64x64' has no matching GDS/OAS cell``), and
+the top's flow now allows every fake macro empty, as the partitions' do.
+The flow's final report gives setup -57.0 ps (TNS -4,765.5 ps, the payload
+valid into ``u_unpacker/pair_end[3][7]``), hold +4.3 ps and 16 slew
+violations. The scan shift of the top's final netlist with both
+partitions' final netlists passes on all four chains (2,700, 2,700, 5,104
+and 145 flops).
+
+.. image:: routed.png
