@@ -20,8 +20,9 @@ after 15 extra passes, and its detailed route, capped at two passes, left
 11,040 markers in its GDS, so its sign-off fails on routing, DRC, LVS,
 slew and timing. The top is routed clean (0 markers) on views taken from
 both partitions' tree databases, and its GDS merges the partitions' final
-GDS; its sign-off fails on setup, IR drop, the partitions' LEF against the
-views it was built with, and the dematcher's faults. Timing figures are at
+GDS; its sign-off fails on setup, slew, IR drop, the partitions' LEF
+against the views it was built with, and on the dematcher's faults, which
+it carries into its DRC, LVS and levels checks. Timing figures are at
 SS (setup) and FF (hold) with the 5% derates and 30 / 8 ps of uncertainty,
 and the memories have typical-only views, so every figure that rests on
 them is an estimate. The runs are in `runs/README.rst`.
