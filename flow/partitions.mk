@@ -88,7 +88,7 @@ $(1)-route: $(1)-cts
 # final stage of the partitions in PARTITION_ECO.
 $(1)-eco: $(1)-route
 	results=$$(call partition_results,$(1)); \
-	digest=$$$$(cat flow/scripts/partition_extract.tcl flow/scripts/partition_eco.tcl | sha256sum | cut -d' ' -f1); \
+	digest=$$$$(cat flow/scripts/partition_extract.tcl flow/scripts/partition_eco.tcl flow/scripts/clock_slew_repair.tcl | sha256sum | cut -d' ' -f1); \
 	if [ ! $$$$results/5_4_eco.odb -nt $$$$results/5_2_route.odb ] || \
 	   [ "$$$$digest" != "$$$$(cat $$$$results/.eco_inputs 2>/dev/null)" ]; then \
 	  $(call partition_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_extract.tcl \

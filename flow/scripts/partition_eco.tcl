@@ -45,6 +45,13 @@ proc eco_snapshot { block } {
 }
 lassign [eco_snapshot $block] places_before pins_before
 
+# clock nets first, since repair_design leaves them alone: drivers of clock
+# nets whose sinks see a slow transition get the next drive strength. Clock
+# gates may be upsized although repair may not add them.
+source [file dirname [info script]]/clock_slew_repair.tcl
+set clock_limit [expr {[info exists ::env(CLOCK_SLEW_REPAIR_PS)] ? $::env(CLOCK_SLEW_REPAIR_PS) : 62}]
+clock_slew_repair $clock_limit [lsearch -all -inline -not $::env(DONT_USE_CELLS) ICG*]
+
 global_route -start_incremental
 repair_design_helper
 
