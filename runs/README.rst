@@ -54,6 +54,12 @@ dm_top       tree views, unpacker to x = 116 um     clock tree   -18.2     -31.7
 dm_top       tree views, unpacker in west strip     clock tree   -16.0     -         +10.0       0        -       repair at global route looped; stopped
 dm_top       tree views, committed (unpacker free)  clock tree   -52.9     -         +10.1       0        0       scan output buffers fixed; routed
 dm_top       same                                   routed       -57.0     -4765.5   +4.3        0        0       GDS with the partitions' final GDS; sign-off run
+dm_top       final views, ready in the scheduler    clock tree   -60.3     -         +10.1       -        -       valid pin to the scheduler in the east half; stopped
+dm_top       ready beside the input register        global route -54.1     -275.3    +9.9        0        -       east reset synchronizer at the southwest corner
+dm_top       east reset synchronizer region, slew   routed       +34.6     0         +4.4        0        0       5 pins over the slew limit after routing; rerun
+             margin 20%
+dm_top       same, slew margin 40%                  clock tree   +2.6      0         +9.5        -        -       381 hold buffers; groups 542 to 545 ps
+dm_top       same                                   routed       +22.0     0         +4.2        0        0       sign-off run; IR 0.77%
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against
