@@ -59,7 +59,7 @@ dm_top       ready beside the input register        global route -54.1     -275.
 dm_top       east reset synchronizer region, slew   routed       +34.6     0         +4.4        0        0       5 pins over the slew limit after routing; rerun
              margin 20%
 dm_top       same, slew margin 40%                  clock tree   +2.6      0         +9.5        -        -       381 hold buffers; groups 542 to 545 ps
-dm_top       same                                   routed       +22.0     0         +4.2        0        0       sign-off run unfinished at the end of the pass
+dm_top       same                                   routed       +22.0     0         +4.2        0        0       sign-off run; IR 0.77%
 dm_dematcher regrouped, memories back to back        placed       +0.7      0         -           -        -       groups at 0.31 density, 47%
 dm_dematcher same, spine, gated nets not roots      clock tree   -         -         -           -        -       a group at 3,379 ps, 1,860 buffers; stopped
 dm_dematcher same, gated nets as roots              global route -         -         -           56176    -       over the memories, 5th pass; stopped
