@@ -128,3 +128,28 @@ the third pass's 1,245: with the memories no longer early, their inputs
 (address and 256 bits of write data each) need the 50 ps hold time that the
 early clock used to give them. Setup after the tree was -29.9 ps on one
 endpoint (TNS -30.1 ps), left to the repair on the routed database.
+
+Detailed route
+--------------
+
+The detailed route of the committed floorplan (``make dm_dematcher-final
+PARTITION_THREADS=8``, no cap on router passes) ran for 3 h 27 min and ended
+with no marker. It started from the 40 global-route overflows above, which
+it cleared in its first passes. The markers fell at every pass but one, and
+were under 1,000 by the fourth:
+
+======= ======== ======= ======== ======= ========
+pass    markers  pass    markers  pass    markers
+======= ======== ======= ======== ======= ========
+0       22,677   6       156      12      3
+1       5,775    7       122      13      1
+2       5,403    8       76       14      1
+3       699      9       30       15      1
+4       304      10      7        16      0
+5       178      11      3
+======= ======== ======= ======== ======= ========
+
+The third pass's dematcher, with one row register a copy feeding twelve
+engines through the channel between its memories, had 28,259 markers after
+pass 0 and 11,040 after pass 1 (``route.rst``). The clock nets kept their
+non-default rule on all 260 non-leaf nets (``flow/dm_dematcher/global_route.tcl``).
