@@ -70,6 +70,9 @@ proc clock_slew_repair { limit_ps dont_use {passes 3} {dry_run 0} } {
   set block [ord::get_db_block]
   set scale [clock_slew_ps_per_unit]
   set total 0
+  # A split net and its copy keep the wire of the whole net in the session's
+  # parasitics until the ECO route, so each is split once at most.
+  set split_nets [dict create]
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set changed 0
     set worst 0.0
@@ -103,10 +106,14 @@ proc clock_slew_repair { limit_ps dont_use {passes 3} {dry_run 0} } {
       set master [[$inst getMaster] getName]
       set next [clock_slew_next_master $master $dont_use]
       if {$next eq ""} {
+        if {[dict exists $split_nets [$net getName]]} {
+          continue
+        }
+        dict set split_nets [$net getName] 1
         if {$dry_run} {
           puts "clock slew repair: [$net getName] at [format %.1f $net_worst] ps, [$inst getName] ($master) would be split"
         } else {
-          clock_slew_split $block $net $driver
+          dict set split_nets [[clock_slew_split $block $net $driver] getName] 1
         }
         incr changed
         continue
@@ -185,4 +192,5 @@ proc clock_slew_split { block net driver } {
   $copy setLocation $cx $cy
   $copy setPlacementStatus PLACED
   puts "clock slew repair: [$net getName] split, $name ([[$inst getMaster] getName]) takes [llength $moved] of [llength $sinks] sinks at ([expr {$cx / 1000.0}], [expr {$cy / 1000.0}]) um"
+  return $new_net
 }

@@ -45,6 +45,16 @@ proc eco_snapshot { block } {
 }
 lassign [eco_snapshot $block] places_before pins_before
 
+# The dematcher's global-route script stands in for global_route and skips
+# the incremental calls, which its own route stage does not need. Here every
+# new or changed net needs its guides from them, or the router leaves it
+# open, so the ECO calls the router under the script's own name.
+set incremental_route global_route
+if {[info commands ::partition_global_route] ne ""} {
+  set incremental_route ::partition_global_route
+}
+$incremental_route -start_incremental
+
 # clock nets first, since repair_design leaves them alone: drivers of clock
 # nets whose sinks see a slow transition get the next drive strength. Clock
 # gates may be upsized although repair may not add them.
@@ -52,7 +62,6 @@ source [file dirname [info script]]/clock_slew_repair.tcl
 set clock_limit [expr {[info exists ::env(CLOCK_SLEW_REPAIR_PS)] ? $::env(CLOCK_SLEW_REPAIR_PS) : 62}]
 clock_slew_repair $clock_limit [lsearch -all -inline -not $::env(DONT_USE_CELLS) ICG*]
 
-global_route -start_incremental
 repair_design_helper
 
 # The first repair works from estimated wires, so a second pass keeps a
@@ -99,7 +108,7 @@ foreach name [dict keys $touched] {
 }
 puts "eco: [dict size $touched] nets touched, $rewired wires taken up"
 
-global_route -end_incremental
+$incremental_route -end_incremental -allow_congestion
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 set report [open $drc_report]
