@@ -1,0 +1,44 @@
+dm_lane: clock slew after the memory clock change
+=================================================
+
+After its memories were clocked inside the registers' window, the lane's
+sign-off failed on clock slew alone (``signoff.txt`` of that run):
+
+::
+
+  fail slew/func/TT: 63.73 ps (at most 60), u_rows/g_field[16].field[0]$_DFF_P_/CLK; 2 of 1350 pins over
+
+Cause
+-----
+
+The repair on the routed database (``flow/scripts/partition_eco.tcl``) runs
+``repair_design``, which leaves clock nets alone. A read of the routed
+lane's clock nets at the slow corner, with its extracted parasitics, found
+the two pins on the leaf ``clknet_2_0__leaf_u_rows/g_field[16].field_clk``
+at 68.0 ps, driven by a BUFx24, the strongest buffer. The wire sets that
+slew, so the slow-corner figure is only 1.07 times the typical one. Four
+more clock nets were over 62 ps at the slow corner: the first level of each
+engine pair's gated tree (114 ps, BUFx24, whose sinks are clock buffers and
+are not among the pins that sign-off judges), one leaf of the main tree
+(96 ps, four sinks, BUFx24) and two memory delay buffers (63 ps, BUFx4f).
+
+Fix
+---
+
+The ECO now repairs clock slew before any other repair
+(``flow/scripts/clock_slew_repair.tcl``). A clock net whose sinks see more
+than 62 ps at the slow corner gets the next drive strength of its driver's
+family, clock gates included. Where the driver is already the strongest, a
+copy of it on the same input nets, so at the same tree level, takes the half
+of the sinks beyond the median across the net's longer extent and sits at
+their centroid.
+
+The first run of it split the five nets and upsized two buffers and the
+three pair gates (ICGx1 to ICGx2), and its route had no marker, but
+sign-off's LVS and routing checks found four of the five split nets open.
+The repair had run before ``global_route -start_incremental``, so the
+global router never saw the new nets and the detailed router had no guides
+for them. The same run split the ``g_field[16]`` leaf three times, since
+the session kept the wire of the whole net in its parasitics until the
+route. The repair now runs inside the incremental window and splits a net
+once. That run was stopped after the two checks had failed.

@@ -16,16 +16,20 @@ redesigned after its engine channel proved unroutable
 (`runs/dm_dematcher/route_cause.rst`): each lane's six ranking engines now
 have a row register and a group region of their own, and the row address is
 registered beside each table copy, which puts RX latency at 9 of 10 clocks.
-Its global route ends with 40 overflows, against 408 before, but its
-detailed route had not finished when the pass ended, so the dematcher has
-no routed database of this RTL, and the top, which needs its views, was not
-rebuilt (`runs/dm_dematcher/regroup.rst`). The lane was rebuilt from its
-clock tree on with its memories clocked inside the registers' window; its
-sign-off passes everything but clock slew on two pins (63.7 ps against
-60 ps at TT, `runs/dm_lane/signoff.txt`). The top's fixes (payload input
-register at the pins, reset timing in shift, the channel grid, the fixed
-register clock target, abstracts blocked up to M6) are in its scripts and
-were tried on the third pass's partition views (`runs/dm_top/closure.rst`).
+The regrouped dematcher's detailed route ends with no marker after 16
+router passes (`runs/dm_dematcher/regroup.rst`). Its repair on the routed
+database, its sign-off and the top's rebuild on its views had not finished
+when the pass ended. The repair on the routed database now also repairs
+clock slew, which the lane's last sign-off failed on two pins (63.7 ps
+against 60 ps at TT, `runs/dm_lane/signoff.txt`). Its first run left the
+split clock nets open and was stopped, and the lane's run with the fixed
+repair had not finished either (`runs/dm_lane/clock_slew.rst`). The top's
+fixes (payload input register at the pins, reset timing in shift, the
+channel grid, the fixed register clock target, abstracts blocked up to M6)
+are in its scripts and were tried on the third pass's partition views
+(`runs/dm_top/closure.rst`). The top's IR drop at the dematcher is set by
+where the sign-off draws a hardened block's current, and is open as a tool
+row (`runs/dm_top/ir_cause.rst`).
 Timing figures are at SS (setup) and FF (hold) with the 5% derates and
 30 / 8 ps of uncertainty, and the memories have typical-only views, so every
 figure that rests on them is an estimate. The runs are in
@@ -53,9 +57,9 @@ figure that rests on them is an estimate. The runs are in
 | top setup slack, routed (SS) | no worse than -50 ps | third pass, flow: -57.0 ps (TNS -4,765.5 ps; `tx_pl_valid` into the unpacker), hold +4.3 ps; sign-off: -58.6 ps on 149 endpoints at func SS, removal from `rst_n` in shift mode -77.3 ps (6 endpoints), hold in shift at FF -11.1 ps (1 endpoint) | `make top-final`, `runs/dm_top/signoff.txt` |
 | flat clock insertion | at most 595 ps | third pass: 719.6 ps at SS (all clk sinks), 477.8 ps at FF | `make clock-skew`, `runs/flat_timing` |
 | top's own registers | within 40 ps | 39.5 ps at SS, 40.0 ps at FF (flat); flat skew over all clk sinks 282.6 ps at SS, 186.7 ps at FF against 100 | same |
-| global route overflow | 0 | top 0 (third pass), lane 0, dematcher 40 after 15 extra passes (regrouped; 408 in the third pass) | `runs/dm_dematcher/regroup.rst` |
-| detailed route violations | 0 | lane 0 (and 0 after the repair), top 0 (third pass); regrouped dematcher not finished | `make dm_lane-final`, `make top-route`, `make dm_dematcher-final` |
-| static IR drop | partitions 2%, top 1% | lane 0.57%; dematcher VDD 0.42%, VSS 0.42% (third pass); top VDD 0.68%, VSS 18.3% (third pass, at the trunk tap `clk_tap_u_lane_xi`) | `signoff run signoff/NAME.toml`, `runs/NAME/signoff.txt` |
+| global route overflow | 0 | top 0 (third pass), lane 0, dematcher 40 after 15 extra passes (regrouped; 408 in the third pass), cleared by the detailed route | `runs/dm_dematcher/regroup.rst` |
+| detailed route violations | 0 | lane 0 (and 0 after the repair), top 0 (third pass), regrouped dematcher 0 after 16 passes (22,677 at pass 0, 699 at pass 3); the dematcher's repair on the routed database not finished | `make dm_lane-final`, `make top-route`, `make dm_dematcher-final` |
+| static IR drop | partitions 2%, top 1% | lane 0.57%; dematcher VDD 0.42%, VSS 0.42% (third pass); top VDD 0.68%, VSS 18.3% (third pass, at the trunk tap `clk_tap_u_lane_xi`); fourth-pass trial 0.77% on the top's own cells, 1.77% with the partitions' power drawn at their centres (tool row, `runs/dm_top/ir_cause.rst`) | `signoff run signoff/NAME.toml`, `runs/NAME/signoff.txt` |
 | outline | 2:1 | 429.84 x 214.92 um, 2.000 | `make top-floorplan-check` |
 | partition utilization | 46% | lane 47.0% (routed, sign-off's placement check); dematcher 47% placed, regrouped (1,020 more row flops) | sign-off placement; `make top-floorplan-check` |
 | channels | at most 12 um | 11.664, 11.232, 10.8 um | `make top-floorplan-check` |
@@ -72,23 +76,31 @@ timing over the hierarchy, which missed setup by 109.8 ps and hold by
 
 These are open after the fourth pass through the flow:
 
-* The regrouped dematcher has no routed database. Its global route ends
-  with 40 overflows in 25 gcells (x = 220 to 240 um, y = 40 to 50 um, on
-  results and copy B's address), and its detailed route was started from
-  them but had not finished when the pass ended
-  (`runs/dm_dematcher/regroup.rst`). Two other floorplans of the same RTL
-  were stopped at global route: memories back to back (56,176 overflows
-  over the memories, where M6 is the only east-west layer) and the word
-  buffers stacked in one column (2,556).
+* The regrouped dematcher routes with no marker, but its repair on the
+  routed database, its abstracts and its sign-off had not finished when the
+  pass ended. The repair's first run was stopped, because the partition's
+  global-route script skipped the incremental route that gives the
+  repair's new nets their guides. Before the repair, setup read -360.4 ps on
+  the routed wires, on a table entry control that reaches copy A's row
+  register gates through an AND2x2 driving 38.6 fF (290 ps). The stopped
+  run's repair had reported -44.7 ps, on `scan_out` alone, but on its own
+  wire estimate, not on extracted wires.
 * The dematcher's tree misses its budget: its register groups lie at 384 to
   403 ps from its pin at SS against 325 +- 20 ps, and bringing its memories
   into the registers' window cost 2,190 hold buffers on their inputs (1,245
   in the third pass, on their outputs). Its utilization is 47% placed against
   the 46% sizing, with the 1,020 added row flops.
 * The lane fails sign-off on clock slew at TT on two pins of one row-register
-  leaf (63.7 ps against 60 ps), since its memories were moved into the
-  registers' window; the repair on the routed database does not touch clock
-  nets.
+  leaf (63.7 ps against 60 ps). The repair on the routed database now
+  upsizes or splits such clock nets (`runs/dm_lane/clock_slew.rst`), but the
+  lane's sign-off with it had not finished. The split copies are judged on
+  the parasitics of the whole net until the ECO route, so a net is split
+  once even where half its sinks would still be over the limit.
+* The top's IR check draws each hardened partition's whole current at one
+  column at its centre, on each of its M6 supply pins, so 11.5 of the
+  12.4 mV at the dematcher fall in 2.7 um of its own pin. The row is a tool
+  row, and the dematcher's own IR check and the top's on its own cells
+  stand in for it.
 * The top has not been rebuilt on the final views of this pass, because the
   dematcher has none, so its third-pass figures stand (setup -58.6 ps, VSS
   drop 18.3%, removal in shift -77.3 ps, and the macros check against the
