@@ -68,6 +68,9 @@ dm_dematcher facing, buffers on the south edge      clock tree   -29.9     -30.1
 dm_dematcher same                                   global route -         -         -           40       -       15 extra passes, 25 gcells; detailed route started
 dm_lane      memories in the registers' window      clock tree   +72.0     0         +8.4        -        -       1,722 hold buffers, 14 memory delay buffers
 dm_lane      same, repaired on the routed database  routed       +9.0      0         met         0        0       529 hold, 40 slew buffers; clock slew 63.7 ps on 2 pins at TT
+dm_dematcher facing, buffers on the south edge      routed       -360.4    -4867.1   -19.2       -        0       16 router passes, 3 h 27 min; before the repair
+dm_dematcher same, repair on the routed database    repair       -         -         -           -        -       new nets without guides; stopped in the route
+dm_lane      same, clock slew repair, first run     routed       +18.3     0         +1.6        -        0       4 split clock nets open (sign-off); stopped
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against
