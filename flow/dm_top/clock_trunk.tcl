@@ -2,13 +2,13 @@
 #
 # clk enters at the southwest corner. The trunk climbs the west strip to the
 # mid channel, runs east to the channel's middle and splits there into a
-# small H: one branch for each pair of lanes, which taps both lanes' clock
-# pins, one tap for the dematcher, and the feeds of the top's own register
-# roots. Only the register roots and ring_clk are left to the tree builder.
+# small H: one branch for each pair of lanes, with a tap at each lane's
+# clock pin, one tap for the dematcher, and the feed of the top's own
+# register roots. Only the register roots and ring_clk are left to the tree
+# builder. The trunk's nets are routed on M6 and M7 (MIN_CLK_ROUTING_LAYER).
 
 set block [ord::get_db_block]
 set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set row_height 0.27
 
 proc trunk_point {x y} {
@@ -64,20 +64,8 @@ foreach inst [$block getInsts] {
 }
 set channel_y [expr {($channel_bottom + $channel_top) / 2}]
 set west_x 5.0
-set middle_x [expr {[lindex [pin_center [$dematcher findITerm clk]] 0]}]
 
-# west strip and mid channel
-set net [trunk_buffer clk_trunk_root $root_master $clock_net 2.0 1.0]
-set net [trunk_buffer clk_trunk_west_0 $trunk_master $net $west_x [expr {$channel_y / 2}]]
-set net [trunk_buffer clk_trunk_west_1 $trunk_master $net $west_x $channel_y]
-set span [expr {$middle_x - $west_x}]
-set net [trunk_buffer clk_trunk_mid_0 $trunk_master $net [expr {$west_x + $span / 3}] $channel_y]
-set net [trunk_buffer clk_trunk_mid_1 $trunk_master $net [expr {$west_x + 2 * $span / 3}] $channel_y]
-set center_net [trunk_buffer clk_trunk_center $root_master $net $middle_x $channel_y]
-
-# lane branches
-# Lanes are sorted by their clock pins' x, and each pair gets a branch
-# buffer halfway between its two pins.
+# Lanes sorted by their clock pins' x, in pairs
 set lane_pins {}
 foreach iterm $partition_pins {
   if {[[$iterm getInst] getName] ne "u_dematcher"} {
@@ -85,25 +73,64 @@ foreach iterm $partition_pins {
   }
 }
 set lane_pins [lsort -real -index 0 $lane_pins]
-set branch 0
+set branch_xs {}
 foreach {first second} $lane_pins {
-  set branch_x [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
-  set branch_net [trunk_buffer clk_trunk_branch_$branch $trunk_master $center_net $branch_x $channel_y]
+  lappend branch_xs [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
+}
+set middle_x [expr {([lindex $branch_xs 0] + [lindex $branch_xs end]) / 2}]
+
+# west strip and mid channel
+# Repeaters split the path from the root to the centre into equal segments
+# of at most 140 um. At the slow corner BUFx12f is as fast as BUFx16f and
+# BUFx24 into the 20 to 30 fF of such a segment, and longer, fewer stages
+# suit the M6 and M7 wires that the trunk is routed on.
+set root_y 1.0
+set climb [expr {$channel_y - $root_y}]
+set length [expr {$climb + $middle_x - $west_x}]
+set segments [expr {int(ceil($length / 140.0))}]
+set net [trunk_buffer clk_trunk_root $trunk_master $clock_net 2.0 $root_y]
+for {set segment 1} {$segment < $segments} {incr segment} {
+  set distance [expr {$length * $segment / $segments}]
+  if {$distance < $climb} {
+    set net [trunk_buffer clk_trunk_$segment $trunk_master $net $west_x [expr {$root_y + $distance}]]
+  } else {
+    set net [trunk_buffer clk_trunk_$segment $trunk_master $net [expr {$west_x + $distance - $climb}] $channel_y]
+  }
+}
+set feed_net $net
+
+# centre and lane branches
+# Two buffers side by side at the centre each drive one half of the H, so
+# that neither carries both 105 um branch wires. Each pair of lanes then
+# gets a branch buffer halfway between its clock pins, and each pin a tap
+# buffer beside it. A branch driving the 17 fF lane pins over 52 um itself
+# gave them over 100 ps of slew.
+set branch 0
+set center_nets {}
+foreach {first second} $lane_pins {
+  set side [lindex {west east} $branch]
+  set offset [expr {$branch == 0 ? -1.0 : 1.0}]
+  set center_net [trunk_buffer clk_trunk_center_$side $trunk_master $feed_net [expr {$middle_x + $offset}] $channel_y]
+  lappend center_nets $center_net
+  set branch_net [trunk_buffer clk_trunk_branch_$side $trunk_master $center_net [lindex $branch_xs $branch] $channel_y]
   foreach entry [list $first $second] {
-    lassign $entry tap_x iterm
-    set name [[$iterm getInst] getName]
-    set tap_net [trunk_buffer clk_tap_$name $trunk_master $branch_net $tap_x [expr {$channel_top - 2 * $row_height}]]
+    lassign $entry pin_x iterm
+    set tap_net [trunk_buffer clk_tap_[[$iterm getInst] getName] $trunk_master $branch_net $pin_x [expr {$channel_top - 2 * $row_height}]]
     $iterm connect $tap_net
   }
   incr branch
 }
 
-# dematcher tap, one stage deeper than the branch buffers so that it lands
-# with the lanes
+# dematcher tap and register feed
+# Both hang on the centre buffers, one on each, so that the two halves of
+# the H carry the same load. The dematcher's pin lies just below the centre,
+# so its tap is one stage and one branch wire nearer the root than the
+# lanes' taps.
 set dematcher_pin [$dematcher findITerm clk]
-set tap_net [trunk_buffer clk_trunk_dematcher $trunk_master $center_net [expr {$middle_x + 3.0}] $channel_y]
-set tap_net [trunk_buffer clk_tap_u_dematcher $trunk_master $tap_net $middle_x [expr {$channel_bottom + 2 * $row_height}]]
+lassign [pin_center $dematcher_pin] dematcher_x
+set tap_net [trunk_buffer clk_tap_u_dematcher $trunk_master [lindex $center_nets 0] $dematcher_x [expr {$channel_bottom + 2 * $row_height}]]
 $dematcher_pin connect $tap_net
+set register_feed [trunk_buffer clk_trunk_registers $trunk_master [lindex $center_nets 1] [expr {$middle_x + 3.0}] $channel_y]
 
 # top registers
 # The west strip, the west half and the east half of the die each get a
@@ -142,7 +169,7 @@ dict for {side pins} $sides {
   set root_y [expr {$sum_y / [llength $pins]}]
   set step [expr {$root_x < $middle_x ? -3.0 : 3.0}]
 
-  set net $center_net
+  set net $register_feed
   for {set stage 0} {$stage < $::env(REGISTER_DELAY_STAGES)} {incr stage} {
     set net [trunk_buffer clk_trunk_${side}_delay_$stage $trunk_master $net \
       [expr {$middle_x + ($stage + 2) * $step}] $channel_y]
@@ -174,6 +201,17 @@ foreach name $::trunk_buffers {
     set_dont_touch [get_nets ${name}_out]
   }
 }
+# trunk wires at double spacing
+# The taps reach their partition pins within a few microns, and the
+# register roots' nets become the tree builder's, so neither gets the rule.
+create_ndr -name clock_trunk -spacing {*2} -width {*1}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+foreach name $::trunk_buffers {
+  if {![string match clk_tap_* $name] && ![string match clk_register_root_* $name]} {
+    [$block findNet ${name}_out] setNonDefaultRule $trunk_rule
+  }
+}
+
 set ring_net [[$block findBTerm ring_clk] getNet]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -clk_nets [concat [lmap net $register_nets {$net getName}] [list [$ring_net getName]]]]

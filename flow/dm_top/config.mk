@@ -55,8 +55,12 @@ export MACRO_ROWS_HALO_Y = 0.5
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 
 # routing layers
+# The global router keeps clock nets that drive no register, the trunk
+# among them, on M6 and M7. On M4 and M5, where it had put them, the trunk
+# came out 12 to 15 ps later after routing than on the tree's estimate.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M6
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
