@@ -629,10 +629,16 @@ clock's non-default rule, and the tree builder builds below each tap only.
 A memory clock pin joins its group's tap tree at the level that puts it
 inside the partition's window, before any hold buffer is added.
 
-At the top, a trunk of BUFx12f and BUFx16f buffers climbs the west strip and
-runs along the mid channel to its middle, where one branch serves each pair
-of lanes (a tap buffer beside each lane's clock pin) and one tap serves the
-dematcher. The top's own registers are split into three groups (west strip,
+At the top, the trunk is a line of BUFx12f buffers about 138 um apart from
+the southwest pin, up the west strip and along the mid channel to its
+middle. There it splits into two halves, each with a branch buffer between
+a pair of lanes and a tap buffer beside each lane's clock pin. The
+dematcher's tap hangs on the west half, and the feed of the top's own
+registers sits behind a buffer of its own on the east half, so that their
+wires do not load the partitions' trunk. The trunk nets are routed on M6
+and M7 with double spacing (the tap nets and the register roots without
+it).
+The top's own registers are split into three groups (west strip,
 west half and east half of the die), each with a root at its registers'
 centroid fed from the middle of the mid channel. The tree builder builds
 below those roots only. After the tree, buffers go in front of each root
