@@ -1,0 +1,124 @@
+include = "signoff/dm_top.limits.toml"
+design = "design.json"
+
+# B1 is the base top with the RX amplitude pins on the north edge and both
+# amplitude budgets raised. It keeps the base's RTL, synthesis and
+# partitions. For a trial on another base, give base, lane_views and
+# dematcher_views with -D.
+[vars]
+base = "build/dm_top/results/asap7/dm_top/base"
+b1 = "build/b1/results/asap7/dm_top/b1"
+lane_views = "build/dm_lane/results/asap7/dm_lane/base"
+dematcher_views = "build/dm_dematcher/results/asap7/dm_dematcher/base"
+
+[files]
+synth = "$base/1_2_yosys.v"
+odb = "$b1/6_final.odb"
+gds = "$b1/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dm_top_b1.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dm_top_b1.shift.sdc"]
+
+# B1 budgets of the amplitude buses
+[[timing.port]]
+name = ["rx_amp_*"]
+modes = ["func"]
+input_pct = [0.0, 52.0]
+
+[[timing.port]]
+name = ["tx_amp_*"]
+modes = ["func"]
+output_pct = [0.0, 50.0]
+
+# The clock trees, the outline and every pin but the moved RX amplitude
+# pins are the base's. Placement is not frozen, because resized cells move
+# in legalization, and make b1-check holds the changed cells to their
+# limits instead. Pin order is left out too. The east edge loses the RX
+# pins, which changes tx_amp_valid's neighbour but not its shape, and pins
+# holds the shape.
+[frozen]
+start = "$base/6_final.odb"
+keep = ["ports", "clock_tree", "logic", "pins", "outline"]
+except = ["rx_amp_*"]
+reason = "B1 moves the RX amplitude pins to the north edge"
+
+# In the functional mode the scan ports carry no data, so they get a nominal
+# 10% of their chain's clock that keeps them timed.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+
+# hardened partitions
+[[macro]]
+name = "dm_lane"
+lef = "$lane_views/dm_lane.lef"
+gds = "$lane_views/6_final.gds"
+lib = { slow = "$lane_views/dm_lane_slow.lib", typical = "$lane_views/dm_lane_typ.lib", fast = "$lane_views/dm_lane_fast.lib" }
+
+[[macro]]
+name = "dm_dematcher"
+lef = "$dematcher_views/dm_dematcher.lef"
+gds = "$dematcher_views/6_final.gds"
+lib = { slow = "$dematcher_views/dm_dematcher_slow.lib", typical = "$dematcher_views/dm_dematcher_typ.lib", fast = "$dematcher_views/dm_dematcher_fast.lib" }
+
+# memories inside the partitions
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# crossings, all in the register ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node/request$*"]
+stages = 3
+reason = "ring request toggle; the core passes it through three flops so that it sees the ring reset flag first"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_rst$*"]
+reason = "registered ring reset, seen by the core side of the handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_core/core_ack$*"]
+reason = "core acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node/request_write*", "u_ring_node/request_address*", "u_ring_node/request_wdata*"]
+reason = "request operation, address and data, held stable from before the request toggle flips until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_core/core_status*", "u_ring_core/core_rdata*"]
+reason = "response status and read data, changed only with the acknowledge toggle and taken once the ring side has seen it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside resets, each into its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester drives both resets in step with the shift clocks"
+
+# scan of the top's own flops is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the top's own chains are stitched in the layout, and scan_out[3] is tied low in the RTL"
