@@ -24,6 +24,7 @@ SIGNOFF_STEPS = dm_lane-final dm_dematcher-final dm_lane-abstract dm_dematcher-a
   dm_lane-floorplan-check dm_dematcher-floorplan-check top-floorplan-check \
   $(if $(wildcard eco/b1.mk),b1-signoff)
 
+SIGNOFF_INPUTS_b1-signoff = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.spef
 SIGNOFF_INPUTS_dm_lane-abstract = $(SIGNOFF_LANE)/6_final.odb
 SIGNOFF_INPUTS_dm_dematcher-abstract = $(SIGNOFF_DEMATCHER)/6_final.odb
 SIGNOFF_INPUTS_top-final = $(TOP_VIEWS) $(LANE_VIEWS)/6_final.gds $(DEMATCHER_VIEWS)/6_final.gds

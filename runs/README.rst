@@ -73,6 +73,7 @@ dm_dematcher same, repair on the routed database    repair       -         -    
 dm_lane      same, clock slew repair, first run     routed       +18.3     0         +1.6        -        0       4 split clock nets open (sign-off); stopped
 dm_top       trunk of 138 um stages on M6 and M7    clock tree   -         -         -           -        -       lanes 280 ps, dematcher 216 ps from clk
 dm_top       same                                   global route -         -         -           0        -       lanes 251 to 253 ps, dematcher 196 ps
+dm_top_b1    B1 on the third pass's routed top      routed       -60.0     -         +0.84       -        0       61 top cells changed (0.67%), none in the partitions
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against
