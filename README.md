@@ -30,6 +30,14 @@ are in its scripts and were tried on the third pass's partition views
 (`runs/dm_top/closure.rst`). The top's IR drop at the dematcher is set by
 where the sign-off draws a hardened block's current, and is open as a tool
 row (`runs/dm_top/ir_cause.rst`).
+The top's clock trunk was rebuilt in fewer, longer stages on M6 and M7,
+which brings the lanes' clock pins to about 252 ps and the dematcher's to
+196 ps at global route, against 240 and 215 ps (`runs/dm_top/clock_trunk.rst`).
+Revision B1, the RX amplitude bus moved to the north edge, is a script on
+the routed base top (`make b1`, `eco/`). It was tried on the third pass's
+routed top only, where its amplitude ports met their budgets with 61 of the
+top's cells changed (0.67%) and the clock trees unchanged
+(`runs/dm_top_b1/trial.rst`).
 Timing figures are at SS (setup) and FF (hold) with the 5% derates and
 30 / 8 ps of uncertainty, and the memories have typical-only views, so every
 figure that rests on them is an estimate. The runs are in
