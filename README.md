@@ -268,6 +268,7 @@ full sign-off of one level. Each stage of the flow has its own target:
 | `make NAME-grt` | a partition's global route, to judge it before the detailed route |
 | `make dm_lane-place-check`, `dm_lane-floorplan-check` | legal macros, connected supplies, and the floorplan and scan targets on the lane's placed database (in CI) |
 | `make place-check-bad`, `partition-floorplan-check-bad` | the two checks above on broken copies, which must fail |
+| `make b1`, `b1-ports`, `b1-check`, `b1-check-bad`, `b1-signoff` | revision B1 on the routed base top, its amplitude port slack, the changed-instance count per level (and its failing case), and its sign-off |
 | `make signoff` | every level rebuilt to GDS, `signoff run` on each, and the project's own checks, with a summary in `build/signoff/summary.txt` |
 
 Build outputs go to `build/`, which may be a link to a cache folder. A stage
