@@ -42,3 +42,29 @@ for them. The same run split the ``g_field[16]`` leaf three times, since
 the session kept the wire of the whole net in its parasitics until the
 route. The repair now runs inside the incremental window and splits a net
 once. That run was stopped after the two checks had failed.
+
+Result
+------
+
+The second run (``make dm_lane-final dm_lane-abstract PARTITION_THREADS=4``)
+split the same five nets once each and upsized the same buffers and gates.
+Its ECO route ended with no marker, and the flow read setup +14.9 ps and
+hold -2.5 ps on the extracted wires. Sign-off (``make signoff-verdict-dm_lane
+THREADS=4``, excerpt in ``signoff.txt``):
+
+=============================== ============== ==============
+check                           before         after
+=============================== ============== ==============
+clock slew at TT (at most 60)   63.73 ps       41.86 ps
+clock skew, SS                  -              91.2 ps
+setup, worst                    +9.0 ps        +14.9 ps
+hold, worst (FF)                +5.2 ps        -2.5 ps, 2 endpoints
+LVS, routing, DRC               pass           pass
+IR drop                         0.57%          0.58%
+=============================== ============== ==============
+
+The two hold misses run from a row register field into a memory's write
+data. The repair's hold pass uses the session's estimate for the new nets
+and aimed at a 10 ps margin, and the ECO route then lengthened nothing
+that it could see. A hold pass on the extracted wires after the ECO route,
+with a second ECO route, is the fix we would make next. It was not run.

@@ -20,10 +20,10 @@ The regrouped dematcher's detailed route ends with no marker after 16
 router passes (`runs/dm_dematcher/regroup.rst`). Its repair on the routed
 database, its sign-off and the top's rebuild on its views had not finished
 when the pass ended. The repair on the routed database now also repairs
-clock slew, which the lane's last sign-off failed on two pins (63.7 ps
-against 60 ps at TT, `runs/dm_lane/signoff.txt`). Its first run left the
-split clock nets open and was stopped, and the lane's run with the fixed
-repair had not finished either (`runs/dm_lane/clock_slew.rst`). The top's
+clock slew, which brought the lane's clock slew from 63.7 ps to 41.9 ps at
+TT. The lane's sign-off now fails only on hold, by 2.5 ps on two memory
+write-data endpoints at FF (`runs/dm_lane/signoff.txt`,
+`runs/dm_lane/clock_slew.rst`). The top's
 fixes (payload input register at the pins, reset timing in shift, the
 channel grid, the fixed register clock target, abstracts blocked up to M6)
 are in its scripts and were tried on the third pass's partition views
@@ -60,16 +60,16 @@ figure that rests on them is an estimate. The runs are in
 | scan shift simulation | every chain, final netlist | lane (1,350 flops, fourth pass) passes; dematcher and top only on the third pass's netlists (4,114 flops; four chains) | `make scan-shift-NAME`, `make scan-shift-bad` |
 | lane setup slack after the tree (SS) | no worse than -50 ps | +72.0 ps | `make dm_lane-cts`, `runs/README.rst` |
 | lane hold slack after the tree (FF) | no worse than 0 | +8.4 ps (1,722 hold buffers, memories in the registers' window) | same |
-| lane slack, routed (sign-off) | 0 | setup and hold met at every corner after the repair on the routed database (flow: setup +9.0 ps); clock slew 63.7 ps on 2 pins at TT against 60 | `signoff run signoff/dm_lane.toml`, `runs/dm_lane/signoff.txt` |
+| lane slack, routed (sign-off) | 0 | setup +14.9 ps; hold -2.5 ps at FF on 2 endpoints (memory write data); clock slew 41.9 ps at TT against 60 (63.7 ps before the clock slew repair) | `signoff run signoff/dm_lane.toml`, `runs/dm_lane/signoff.txt` |
 | dematcher setup / hold after the tree | as above | -29.9 ps (one endpoint) / +1.4 ps (2,190 hold buffers), regrouped | `make dm_dematcher-cts`, `runs/dm_dematcher/regroup.rst` |
 | top setup slack, routed (SS) | no worse than -50 ps | third pass, flow: -57.0 ps (TNS -4,765.5 ps; `tx_pl_valid` into the unpacker), hold +4.3 ps; sign-off: -58.6 ps on 149 endpoints at func SS, removal from `rst_n` in shift mode -77.3 ps (6 endpoints), hold in shift at FF -11.1 ps (1 endpoint) | `make top-final`, `runs/dm_top/signoff.txt` |
 | flat clock insertion | at most 595 ps | third pass: 719.6 ps at SS (all clk sinks), 477.8 ps at FF | `make clock-skew`, `runs/flat_timing` |
 | top's own registers | within 40 ps | 39.5 ps at SS, 40.0 ps at FF (flat); flat skew over all clk sinks 282.6 ps at SS, 186.7 ps at FF against 100 | same |
 | global route overflow | 0 | top 0 (third pass), lane 0, dematcher 40 after 15 extra passes (regrouped; 408 in the third pass), cleared by the detailed route | `runs/dm_dematcher/regroup.rst` |
 | detailed route violations | 0 | lane 0 (and 0 after the repair), top 0 (third pass), regrouped dematcher 0 after 16 passes (22,677 at pass 0, 699 at pass 3); the dematcher's repair on the routed database not finished | `make dm_lane-final`, `make top-route`, `make dm_dematcher-final` |
-| static IR drop | partitions 2%, top 1% | lane 0.57%; dematcher VDD 0.42%, VSS 0.42% (third pass); top VDD 0.68%, VSS 18.3% (third pass, at the trunk tap `clk_tap_u_lane_xi`); fourth-pass trial 0.77% on the top's own cells, 1.77% with the partitions' power drawn at their centres (tool row, `runs/dm_top/ir_cause.rst`) | `signoff run signoff/NAME.toml`, `runs/NAME/signoff.txt` |
+| static IR drop | partitions 2%, top 1% | lane 0.58%; dematcher VDD 0.42%, VSS 0.42% (third pass); top VDD 0.68%, VSS 18.3% (third pass, at the trunk tap `clk_tap_u_lane_xi`); fourth-pass trial 0.77% on the top's own cells, 1.77% with the partitions' power drawn at their centres (tool row, `runs/dm_top/ir_cause.rst`) | `signoff run signoff/NAME.toml`, `runs/NAME/signoff.txt` |
 | outline | 2:1 | 429.84 x 214.92 um, 2.000 | `make top-floorplan-check` |
-| partition utilization | 46% | lane 47.0% (routed, sign-off's placement check); dematcher 47% placed, regrouped (1,020 more row flops) | sign-off placement; `make top-floorplan-check` |
+| partition utilization | 46% | lane 46.8% (routed, sign-off); dematcher 47% placed, regrouped (1,020 more row flops) | sign-off placement; `make top-floorplan-check` |
 | channels | at most 12 um | 11.664, 11.232, 10.8 um | `make top-floorplan-check` |
 | SLVT share | at most 35% | lane 23.4% (fourth pass); dematcher 24.9%, top 0.0% (routed, third pass) | `make vt-check` |
 | cells (first synthesis) | about 114,000 | 115,290 at LANE_PAIRS = 3 | `runs/cell_counts.rst` |
@@ -98,12 +98,12 @@ These are open after the fourth pass through the flow:
   into the registers' window cost 2,190 hold buffers on their inputs (1,245
   in the third pass, on their outputs). Its utilization is 47% placed against
   the 46% sizing, with the 1,020 added row flops.
-* The lane fails sign-off on clock slew at TT on two pins of one row-register
-  leaf (63.7 ps against 60 ps). The repair on the routed database now
-  upsizes or splits such clock nets (`runs/dm_lane/clock_slew.rst`), but the
-  lane's sign-off with it had not finished. The split copies are judged on
-  the parasitics of the whole net until the ECO route, so a net is split
-  once even where half its sinks would still be over the limit.
+* The lane fails sign-off on hold by 2.5 ps at FF on two memory write-data
+  endpoints. The repair's hold pass works on its own estimate of the new
+  nets, and no hold pass runs on the extracted wires after the ECO route.
+  Its clock slew repair judges a split net's copies on the parasitics of the
+  whole net until the ECO route, so a net is split once even where half its
+  sinks would still be over the limit (`runs/dm_lane/clock_slew.rst`).
 * The top's IR check draws each hardened partition's whole current at one
   column at its centre, on each of its M6 supply pins, so 11.5 of the
   12.4 mV at the dematcher fall in 2.7 um of its own pin. The row is a tool
