@@ -65,6 +65,6 @@ IR drop                         0.57%          0.58%
 
 The two hold misses run from a row register field into a memory's write
 data. The repair's hold pass uses the session's estimate for the new nets
-and aimed at a 10 ps margin, and the ECO route then lengthened nothing
-that it could see. A hold pass on the extracted wires after the ECO route,
+and aims at a 10 ps margin, which the extracted wires did not bear out on
+these two. A hold pass on the extracted wires after the ECO route,
 with a second ECO route, is the fix we would make next. It was not run.
