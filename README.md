@@ -57,7 +57,7 @@ figure that rests on them is an estimate. The runs are in
 | mutants, control logic | 14 of 20 | top 15, lane 20, dematcher 17 of 20 | same |
 | four-state reset simulation | no control output unknown after reset | passes; fails on an RTL copy without the run reset | `make reset-xcheck reset-xcheck-bad` |
 | scan chains | one per partition, four at the top | lane 1,350 flops, dematcher 4,114, top chain 2 990 and chain 3 145 of its own | `flow/scripts/scan_insert.tcl`, `scan_chains.txt` beside each database |
-| scan shift simulation | every chain, final netlist | lane (1,350 flops, fourth pass) passes; dematcher and top only on the third pass's netlists (4,114 flops; four chains) | `make scan-shift-NAME`, `make scan-shift-bad` |
+| scan shift simulation | every chain, final netlist | lane (1,350 flops, final netlist after the clock slew repair) passes; dematcher and top only on the third pass's netlists (4,114 flops; four chains) | `make scan-shift-NAME`, `make scan-shift-bad` |
 | lane setup slack after the tree (SS) | no worse than -50 ps | +72.0 ps | `make dm_lane-cts`, `runs/README.rst` |
 | lane hold slack after the tree (FF) | no worse than 0 | +8.4 ps (1,722 hold buffers, memories in the registers' window) | same |
 | lane slack, routed (sign-off) | 0 | setup +14.9 ps; hold -2.5 ps at FF on 2 endpoints (memory write data); clock slew 41.9 ps at TT against 60 (63.7 ps before the clock slew repair) | `signoff run signoff/dm_lane.toml`, `runs/dm_lane/signoff.txt` |
