@@ -632,10 +632,15 @@ inside the partition's window, before any hold buffer is added.
 At the top, the trunk is a line of BUFx12f buffers about 138 um apart from
 the southwest pin, up the west strip and along the mid channel to its
 middle. There it splits into two halves, each with a branch buffer between
-a pair of lanes and a tap buffer beside each lane's clock pin. The
-dematcher's tap hangs on the west half, and the feed of the top's own
-registers sits behind a buffer of its own on the east half, so that their
-wires do not load the partitions' trunk. The trunk nets are routed on M6
+a pair of lanes and a tap buffer beside each lane's clock pin. The feed of
+the top's own registers sits behind a buffer of its own on the east half,
+so that its wires do not load the partitions' trunk. The regrouped
+dematcher's tree takes 384 to 403 ps from its pin, not the 325 ps of the
+table above, so its tap, just below the centre, hangs on the line ahead of
+the centre buffers, two stages nearer the root than the lanes' taps. After the tree each partition pin whose arrival plus the partition's
+own insertion (from its slow view) lies more than 10 ps before the common
+target gets BUFx4f delay buffers between its tap and the pin, so that every
+partition's registers land on the target. The trunk nets are routed on M6
 and M7 with double spacing (the tap nets and the register roots without
 it).
 The top's own registers are split into three groups (west strip,

@@ -84,11 +84,13 @@ $(1)-route: $(1)-cts
 	$(call partition_flow,$(1)) route
 
 # Timing repair on the routed database, redone when the router's result or
-# the repair scripts changed. Its database stands in for the router's in the
-# final stage of the partitions in PARTITION_ECO.
+# the repair scripts changed: a first round on the router's wires and, where
+# its extracted wires leave a slack negative, a second round on them. Its
+# database stands in for the router's in the final stage of the partitions
+# in PARTITION_ECO.
 $(1)-eco: $(1)-route
 	results=$$(call partition_results,$(1)); \
-	digest=$$$$(cat flow/scripts/partition_extract.tcl flow/scripts/partition_eco.tcl flow/scripts/clock_slew_repair.tcl | sha256sum | cut -d' ' -f1); \
+	digest=$$$$(cat flow/scripts/partition_extract.tcl flow/scripts/partition_eco.tcl flow/scripts/eco_round.tcl flow/scripts/clock_slew_repair.tcl flow/scripts/port_repeaters.tcl | sha256sum | cut -d' ' -f1); \
 	if [ ! $$$$results/5_4_eco.odb -nt $$$$results/5_2_route.odb ] || \
 	   [ "$$$$digest" != "$$$$(cat $$$$results/.eco_inputs 2>/dev/null)" ]; then \
 	  $(call partition_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_extract.tcl \
@@ -97,7 +99,18 @@ $(1)-eco: $(1)-route
 	    RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
 	  echo $$$$digest > $$$$results/.eco_inputs; \
 	fi; \
-	cmp -s $$$$results/5_4_eco.odb $$$$results/5_route.odb || cp $$$$results/5_4_eco.odb $$$$results/5_route.odb
+	post=$$$$(cat flow/scripts/partition_eco_post.tcl flow/scripts/partition_eco_extract.tcl flow/scripts/eco_round.tcl flow/scripts/clock_slew_repair.tcl $$$$results/5_4_eco.odb | sha256sum | cut -d' ' -f1); \
+	if [ ! -f $$$$results/5_5_eco.odb ] || [ "$$$$post" != "$$$$(cat $$$$results/.eco_post_inputs 2>/dev/null)" ]; then \
+	  rm -f $$$$results/5_5_eco.odb $$$$results/5_5_eco.spef; \
+	  $(call partition_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_eco_post.tcl \
+	    RUN_LOG_NAME_STEM=5_5_eco || exit 1; \
+	  if ! cmp -s $$$$results/5_4_eco.odb $$$$results/5_5_eco.odb; then \
+	    $(call partition_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_eco_extract.tcl \
+	      RUN_LOG_NAME_STEM=5_5_extract || exit 1; \
+	  fi; \
+	  echo $$$$post > $$$$results/.eco_post_inputs; \
+	fi; \
+	cmp -s $$$$results/5_5_eco.odb $$$$results/5_route.odb || cp $$$$results/5_5_eco.odb $$$$results/5_route.odb
 
 $(1)-final: $(1)-route $(if $(filter $(1),$(PARTITION_ECO)),$(1)-eco)
 	$(call partition_flow,$(1)) finish

@@ -121,14 +121,18 @@ foreach {first second} $lane_pins {
   incr branch
 }
 
-# dematcher tap and register feed
-# Both hang on the centre buffers, one on each, so that the two halves of
-# the H carry the same load. The dematcher's pin lies just below the centre,
-# so its tap is one stage and one branch wire nearer the root than the
-# lanes' taps.
+# dematcher pin and register feed
+# The dematcher's own tree is the longest of the block (384 to 403 ps from
+# its pin at SS against the lanes' 194 ps), so its tap, just below the
+# centre, hangs on the line ahead of the centre buffers, two stages nearer
+# the root than the lanes' taps, whose pins are then delayed after the tree
+# (post_cts.tcl). The tap stays, because the pin's 18 fF at the end of the
+# 138 um line gave the pin a 374 ps transition and slowed the lanes by
+# 100 ps in a trial without it. The register feed hangs on the east centre
+# buffer.
 set dematcher_pin [$dematcher findITerm clk]
 lassign [pin_center $dematcher_pin] dematcher_x
-set tap_net [trunk_buffer clk_tap_u_dematcher $trunk_master [lindex $center_nets 0] $dematcher_x [expr {$channel_bottom + 2 * $row_height}]]
+set tap_net [trunk_buffer clk_tap_u_dematcher $trunk_master $feed_net $dematcher_x [expr {$channel_bottom + 2 * $row_height}]]
 $dematcher_pin connect $tap_net
 set register_feed [trunk_buffer clk_trunk_registers $trunk_master [lindex $center_nets 1] [expr {$middle_x + 3.0}] $channel_y]
 

@@ -113,6 +113,63 @@ dict for {group mean} [group_arrivals] {
     puts "register balance: $group lies [format %.1f [expr {$mean - $target}]] ps after the target, which only a faster trunk can mend"
   }
 }
+# partition pins
+# Each partition's registers should land on the same target, so a pin whose
+# arrival plus the partition's own insertion lies more than 10 ps before
+# the target gets delay buffers between its tap and the pin, one a round.
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+for {set round 0} {$round < 12} {incr round} {
+  set added 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock] || ![dict exists $insertion $master]} {
+      continue
+    }
+    set pin_name [$inst getName]/clk
+    set registers [expr {[get_property [get_pins $pin_name] arrival_max_rise] + [dict get $insertion $master]}]
+    if {$registers >= $target - 10.0} {
+      continue
+    }
+    set clock_pin [$inst findITerm clk]
+    set input [$clock_pin getNet]
+    set name clk_delay_[$inst getName]_$round
+    set delay [odb::dbInst_create $block $delay_master $name]
+    set delay_net [odb::dbNet_create $block ${name}_out]
+    $delay_net setSigType CLOCK
+    unset_dont_touch [get_nets [$input getName]]
+    $clock_pin disconnect
+    [$delay findITerm A] connect $input
+    [$delay findITerm Y] connect $delay_net
+    $clock_pin connect $delay_net
+    global_connect
+    set_dont_touch [get_cells $name]
+    set_dont_touch [get_nets [list [$input getName] [$delay_net getName]]]
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] driver_x driver_y
+        $delay setLocation [expr {$driver_x + [ord::microns_to_dbu 1.5]}] $driver_y
+      }
+    }
+    $delay setPlacementStatus PLACED
+    incr added
+  }
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] && [dict exists $insertion $master]} {
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    set registers [expr {$arrival + [dict get $insertion $master]}]
+    puts "partition balance: [$inst getName] clock pin at [format %.1f $arrival] ps, its registers at about [format %.1f $registers] ps, target $target ps"
+    if {$registers > $target + 10.0} {
+      puts "partition balance: [$inst getName] lies [format %.1f [expr {$registers - $target}]] ps after the target"
+    }
+  }
+}
+
 global_connect
 detailed_placement
 

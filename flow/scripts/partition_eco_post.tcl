@@ -1,0 +1,56 @@
+# Second round of the repair on the routed database
+# The first round (partition_eco.tcl) reads wire load models for every net
+# that it creates (EST-0027), so its clock nets, hold buffers and repeaters
+# can leave setup or hold short once they have wires: the lane read hold
+# -2.5 ps at FF on two memory write-data pins after it, and its clock slew
+# repair judges a split net on the wire of the whole net. This round reads
+# the extracted wires of the first round's database. Where a slack is
+# negative or a clock net is over the slew limit, it repairs again and
+# routes the changed nets; otherwise the first round's database stands. The router runs in a session without extraction, since
+# after extract_parasitics it reported about 410,000 markers on the
+# untouched lane (partition_extract.tcl); the new database is extracted in
+# a session of its own (partition_eco_extract.tcl).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_route.sdc
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+read_sdc $::env(PARTITION_SDC)
+set_propagated_clock [all_clocks]
+set_false_path -setup -from [get_ports scan_en]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+source [file dirname [info script]]/eco_round.tcl
+
+# clock nets over the slew limit on the extracted wires, where the first
+# round judged a split net on the wire of the whole net
+source [file dirname [info script]]/clock_slew_repair.tcl
+set clock_limit [expr {[info exists ::env(CLOCK_SLEW_REPAIR_PS)] ? $::env(CLOCK_SLEW_REPAIR_PS) : 62}]
+set clock_cells [lsearch -all -inline -not $::env(DONT_USE_CELLS) ICG*]
+set clock_nets [clock_slew_repair $clock_limit $clock_cells 1 1]
+
+lassign [eco_slack] setup hold
+puts [format "after round 1: setup %.1f ps, hold %.1f ps, %d clock nets over the slew limit" $setup $hold $clock_nets]
+report_tns -digits 1
+if {$setup >= 0 && $hold >= 0 && $clock_nets == 0} {
+  puts "eco round 2: not needed"
+  file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_5_eco.odb
+  exit
+}
+report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -digits 1
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -digits 1
+
+remove_fillers
+eco_round 2 {
+  clock_slew_repair $clock_limit $clock_cells
+  repair_timing_helper -setup
+  if {[catch {repair_timing_helper -hold} message]} {
+    puts "hold repair stopped: $message"
+  }
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
