@@ -13,6 +13,7 @@ include checks/timing.mk
 include checks/placement.mk
 include checks/signoff.mk
 -include eco/b1.mk
+include flow/handoff.mk
 
 cases:
 	python3 model/make_cases.py

@@ -1,0 +1,414 @@
+Dunoon-DM integration notes
+===========================
+
+Dunoon-DM is one hard block, ``dm_top``, of 429.84 x 214.92 um in ASAP7. It
+holds four instances of the hardened lane ``dm_lane`` (93.312 x 138.78 um)
+along its north band and one hardened ``dm_dematcher`` (406.944 x 65.34 um)
+along its south edge, with the top's own cells in the channels between them.
+It runs on ``clk`` at 985 MHz and on the register ring's ``ring_clk`` at
+125 MHz, which is asynchronous to it. Both revisions are delivered. The base
+has its RX amplitude pins on the east edge. Revision B1 moves them to the
+north edge and changes the two amplitude budgets. Its other pins, its
+outline and its clock trees are the base's.
+
+The block is not signed off at any level. Every figure below names the run
+that made it. The final runs of the dematcher and of the top in this pass
+had not finished when these notes were written, so the dematcher's and the
+top's figures are those of the most recent recorded runs, and each section
+says which. Timing is at SS for setup and at FF for hold, with 5% derates
+and 30 ps (setup) and 8 ps (hold) of uncertainty.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every level of the base with ``make layout``, which
+takes both partitions to their final databases, writes their abstracts and
+then builds the top, and it collects the views into ``build/handoff/base``. ``make handoff-b1`` builds the
+same and then ``make b1``, and collects ``build/handoff/b1``. Both run in one
+command, ``make handoff handoff-b1``, which lays out the base once. A folder is
+written only when every view exists. A missing file stops the target with
+its name, and the previous folder stays as it was. ``make handoff-collect``
+and ``make handoff-b1-collect`` run the collection alone on databases that
+already exist, which ``HANDOFF_TOP``, ``HANDOFF_LANE``, ``HANDOFF_DEMATCHER``
+and ``HANDOFF_B1`` can point at.
+
+========================================= =====================================
+file                                      contents
+========================================= =====================================
+``gds/dm_top.gds``                        the top, merged with both partitions'
+                                          GDS by the flow's final stage
+``verilog/LEVEL.v``                       final netlist of each level
+``lef/LEVEL.lef``                         partition abstracts
+``lib/LEVEL_CORNER.lib``                  partition timing (slow, typ, fast)
+``spef/LEVEL_CORNER.rcx_patterns.spef``   parasitics of each level, see below
+``sdc/LEVEL.MODE.sdc``                    func and shift constraints as
+                                          sign-off reads them
+``sdc/LEVEL.func.flow.sdc``               func constraints as the flow's final
+                                          stage wrote them
+``scan/LEVEL_scan_chains.txt``            order of every chain
+``MANIFEST``                              sha256 and size of every file
+========================================= =====================================
+
+B1 changes no partition cell, so its folder takes the partitions' views from
+the base build. Its top constraints are ``dm_top_b1.func.sdc`` and
+``dm_top_b1.shift.sdc``, which source the base's files from the same folder.
+The top's chain list is the base's, because the B1 script changes no
+register.
+
+A few things about the views are not what one might expect:
+
+* The kit ships one OpenRCX rules file (``rcx_patterns.rules``) with a
+  single model, and the flow extracts with it for every corner. Each level
+  therefore has one extraction, and the three corner files in ``spef/`` are
+  hard links to it, with one digest in ``MANIFEST``. The name records the
+  rules file so that nobody takes the fast file for a min-RC extraction.
+  Sign-off reads the same file at every corner.
+* The memories (``fakeram7_64x256``, ``fakeregfile_64x64``) have no layout
+  in the kit and stay empty cells in the GDS.
+* The mode constraints source ``/opt/signoff/sdc.tcl`` of the sign-off
+  installation, whose ``at_mean_arrival`` makes every port budget count from
+  the register nearest the mean clock arrival. Outside this machine, the
+  ``.func.flow.sdc`` files carry the same budgets resolved to that register,
+  but they leave the scan controls free where the func mode holds them at 0.
+* The partition abstracts block M1 to M6 over the whole outline, so the top
+  reaches a partition only at its pins and crosses it on M7.
+
+Pins
+----
+
+``flow/dm_top/pins.tcl`` places the top's pins from the partitions' positions.
+The coordinates below are where the script puts each group's first pin,
+before the pin is moved to the nearest track. West and east pins are
+0.3 x 0.024 um on M4, south pins 0.024 x 0.3 um on M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 52 16 14
+
+   * - edge
+     - layer
+     - ports, in order
+     - first pin, um
+     - pitch, um
+   * - west
+     - M4
+     - ``tx_pl_valid``, ``tx_pl_ready``, ``tx_pl_data[0:31]``
+     - y = 77.14
+     - 0.48
+   * - west
+     - M4
+     - ``rx_pl_valid``, ``rx_pl_data[0:31]``
+     - y = 48.34
+     - 0.48
+   * - east
+     - M4
+     - ``tx_amp_valid``, ``tx_amp_sof``, ``tx_amp_data[0:23]``
+     - y = 77.14
+     - 0.48
+   * - east
+     - M4
+     - ``rx_amp_valid``, ``rx_amp_sof``, ``rx_amp_data[0:23]`` (base only)
+     - y = 65.94
+     - 0.384
+   * - south
+     - M5
+     - ``clk``, ``rst_n``
+     - x = 0.6
+     - 0.576
+   * - south
+     - M5
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0:15]``,
+       ``ring_out_valid``, ``ring_out_data[0:15]``, ``scan_en``,
+       ``test_mode``, ``scan_in[0:3]``, ``scan_out[0:3]``
+     - x = 2.1
+     - 0.192
+
+The TX pins start 1 um above the lanes' lower edge, the RX payload pins 17 um
+below the dematcher's upper edge, and the base's RX amplitude pins are
+centred on the mid channel. The south edge ports end at about x = 10.7 um,
+below the west strip. The supplies enter on M7 over the whole die (80 pin
+shapes each for VDD and VSS in the top's trial sign-off run).
+
+In B1, ``eco/b1.tcl`` moves the RX amplitude pins to the top of the east
+channel at the north edge (y = 214.92 um), on M5, 0.024 x 0.3 um and three
+tracks apart, in the widest gap between the channel's M5 supply straps.
+Every pin gets a ``BUFx6f`` 2 um below it. On the third pass's routed top
+(``runs/dm_top_b1/trial.rst``) they landed here:
+
+================== ===== ==============================================
+port               layer x, um
+================== ===== ==============================================
+``rx_amp_valid``   M5    422.460
+``rx_amp_sof``     M5    422.604
+``rx_amp_data[i]`` M5    422.748 + 0.144 i (426.060 for bit 23)
+================== ===== ==============================================
+
+The script picks the gap from the straps of the database it runs on, so on
+the final base the pins can move within the east channel. No B1 run on the
+final base exists yet.
+
+Interface budgets
+-----------------
+
+A budget is the share of the clock period that the outside takes, set as
+the maximum input or output delay from the mean clock arrival at the top's
+registers. The minimum delays are 0. Every input, the clocks included, is
+driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF. In the
+shift mode every port with a delay gets 40% of the 10 ns shift period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 24 22
+
+   * - ports
+     - edge
+     - base (func)
+     - B1 (func)
+   * - ``tx_pl_data``, ``tx_pl_valid`` in, ``tx_pl_ready``, ``rx_pl_data``,
+       ``rx_pl_valid`` out
+     - west
+     - 457 ps (45% of clk)
+     - 457 ps
+   * - ``tx_amp_*`` out
+     - east
+     - 406 ps (40%)
+     - 508 ps (50%)
+   * - ``rx_amp_*`` in
+     - east (base), north (B1)
+     - 406 ps (40%)
+     - 528 ps (52%)
+   * - ``ring_in_*`` in, ``ring_out_*`` out
+     - south
+     - 3.2 ns (40% of ring_clk)
+     - 3.2 ns
+   * - ``scan_in``, ``scan_out``
+     - south
+     - 10% of the chain's clock, since they carry no data
+     - same
+   * - ``rst_n``, ``ring_rst_n``
+     - south
+     - maximum delay of one period of its clock, no hold check
+     - same
+
+The sign-off runs give the worst slack over all endpoints, which include
+every port path, but no slack per interface. Per-bus figures exist only for
+B1's amplitude buses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - revision
+     - result
+     - run
+   * - base
+     - Setup +22.0 ps (func SS) and hold +4.2 ps (func FF) over all
+       endpoints, so every budget above was met in both modes. The final
+       run's figure is not yet in.
+     - fourth-pass trial of the top on the partitions' final views, with the
+       third pass's dematcher (``runs/dm_top/signoff.txt``,
+       ``runs/dm_top/closure.rst``)
+   * - base
+     - Setup -58.6 ps on ``tx_pl_valid`` into the unpacker (west payload,
+       since registered at the pins), removal -77.3 ps from ``rst_n`` and
+       hold -11.1 ps in shift (since held at 1 in shift)
+     - third-pass sign-off of the top (``runs/dm_top/closure.rst``)
+   * - B1
+     - Setup +15.8 ps (SS) and hold +57.1 ps (FF) on the RX amplitudes,
+       setup +19.1 ps and hold +53.9 ps on the TX amplitudes. Elsewhere the
+       base's third-pass miss remains (setup -60.0 ps on ``tx_pl_valid``).
+     - B1 trial on the third pass's routed top, ``make b1-ports``
+       (``runs/dm_top_b1/trial.rst``)
+
+Inside the block each lane's ports have half of the clk period on each side,
+and the dematcher's RX sample inputs a quarter and its other ports a half.
+The lane met them in its sign-off run (setup +14.9 ps over all endpoints,
+``runs/dm_lane/signoff.txt``), where its one hold miss lies inside, on memory
+write data. The dematcher's last recorded sign-off missed setup by 115.8 ps
+on ``amp_sof`` into a memory address (third pass,
+``runs/dm_dematcher/signoff.txt``), and the regrouped RTL registers that
+address beside each table copy. Its final run's figure is not yet in.
+
+Clocks
+------
+
+The specification's clock budget holds every clk sink, at every level, to
+at most 595 ps of insertion at SS and to 100 ps of skew at SS and FF,
+arrivals taken midway between early and late. The top's own registers are
+balanced as one group within 40 ps to a fixed target of 540 ps. In B1 no
+clock cell may be added, moved or resized.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 32 30
+
+   * - figure
+     - limit
+     - result
+     - run
+   * - flat insertion, all clk sinks
+     - 595 ps
+     - 719.6 ps SS, 477.8 ps FF
+     - third pass, ``make clock-skew`` (``runs/flat_timing``)
+   * - flat skew, all clk sinks
+     - 100 ps
+     - 282.6 ps SS, 186.7 ps FF
+     - same
+   * - skew, top's own registers
+     - 40 ps
+     - 39.5 ps SS, 40.0 ps FF
+     - same
+   * - top's own registers, mean arrival
+     - 540 ps target
+     - 518 ps SS, 407 ps TT, 344 ps FF, 26 ps skew
+     - fourth-pass trial (``runs/dm_top/closure.rst``)
+   * - trunk, clk pin to lane pins
+     - 240 ps
+     - 324.4 to 329.1 ps
+     - same, routed
+   * - trunk, clk pin to dematcher pin
+     - 215 ps
+     - 272.3 ps
+     - same, routed
+   * - rebuilt trunk, to lane pins
+     - 240 ps
+     - 251.3 to 252.5 ps
+     - global route only (``runs/dm_top/clock_trunk.rst``)
+   * - rebuilt trunk, to dematcher pin
+     - 215 ps
+     - 196.1 ps
+     - same
+   * - ring_clk, all sinks
+     - none
+     - 120.2 ps mean, 5.3 ps skew (SS)
+     - third pass (``runs/flat_timing``)
+
+On the fourth-pass trial the lanes' registers lie at about 630 ps and the
+dematcher's at about 730 ps, so the insertion limit and the flat skew are
+still missed. Flat insertion and skew have not been measured since the third
+pass, and the final run's figures are not yet in. The port registers were
+within 9.9 ps of the top's mean arrival in that trial. On the third pass's
+top, B1 moved the clk mean arrival from 702.97 to 703.09 ps and ring_clk's
+from 120.19 to 121.19 ps, with the clock skew at 39.94 ps against 39.98 ps
+(``runs/dm_top_b1/trial.rst``).
+
+Power and IR drop
+-----------------
+
+The activity comes from the testbench's sustained workload, without cell
+delays, and each memory counts the specification's 2.0 mW (64x256) or
+1.0 mW (64x64). The IR-drop limit is shared as 1% at the top, fed over its
+M7 pins, and 2% in each partition, fed over its M6 pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 34 34
+
+   * - level
+     - power
+     - static IR drop (limit)
+     - run
+   * - ``dm_lane``
+     - 18.0 mW
+     - 0.58% (2%)
+     - lane sign-off, fourth pass (``runs/dm_lane/signoff.txt``)
+   * - ``dm_dematcher``
+     - 36.1 mW
+     - 0.42% VDD, 0.42% VSS (2%)
+     - third-pass sign-off (``runs/dm_dematcher/signoff.txt``)
+   * - ``dm_top``, own cells
+     - 3.17 mW
+     - 0.77% VDD, 0.77% VSS (1%)
+     - fourth-pass trial (``runs/dm_top/closure.rst``)
+   * - ``dm_top``, with the partitions
+     - each partition at its own run's figure
+     - 1.77% VDD, 1.69% VSS (1%)
+     - same, power and IR alone (``runs/dm_top/ir_cause.rst``)
+
+Four lanes, the dematcher and the top's own cells add up to about 111 mW,
+which mixes the runs above. The top's 1.77% is set by where the sign-off
+check draws a hardened block's whole current (at one column at its centre),
+and 11.5 of its 12.4 mV fall along 2.7 um of the dematcher's own M6 pin. It
+is open as a tool row. The regrouped dematcher's power and IR drop are not
+yet in.
+
+Scan
+----
+
+Every flop is on a chain except the first stage of each two-flop
+synchronizer and the reset synchronizers' flops. The scan flops (SDFH) have
+only a QN output, so each stage inverts. ``scan_en`` drives every scan
+enable and the clock gates' test enable, and ``test_mode`` bypasses the
+reset synchronizers. Shift runs at 100 MHz on both clocks with ``scan_en``
+and ``test_mode`` high and both resets held high. A chain of N flops returns
+its input inverted when N is odd.
+
+===== ================ ================= ======== ============================ ===============
+chain in               out               clock    contents                     flops
+===== ================ ================= ======== ============================ ===============
+0     ``scan_in[0]``   ``scan_out[0]``   clk      lane XI, then lane XQ        2 x 1,350
+1     ``scan_in[1]``   ``scan_out[1]``   clk      lane YI, then lane YQ        2 x 1,350
+2     ``scan_in[2]``   ``scan_out[2]``   clk      dematcher, then the top's    4,114 + 990
+                                                  clk flops
+3     ``scan_in[3]``   ``scan_out[3]``   ring_clk the top's ring_clk flops     145
+===== ================ ================= ======== ============================ ===============
+
+The lane's count is that of its final netlist. The dematcher's is the third
+pass's, and the top's are those of the README's targets table. The
+regrouped dematcher adds 1,020 row flops, and its chain length is not yet
+in. The scan shift simulation passes on the lane's final netlist, and on
+the dematcher and the top only on the third pass's netlists.
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous and active low.
+Each is synchronized into its own domain with asynchronous assertion and
+synchronous release. The handshake outputs (``tx_pl_ready``,
+``rx_pl_valid``, ``tx_amp_valid`` with ``tx_amp_sof``, ``ring_out_valid``)
+drop in the cycle the reset asserts.
+
+============== ========== ================================ ==================================
+reset          domain     minimum low time                 end of reset
+============== ========== ================================ ==================================
+``rst_n``      clk        16 clk cycles                    third clk edge after the rise
+``ring_rst_n`` ring_clk   4 ring_clk cycles (32 ns)        third ring_clk edge after the rise
+============== ========== ================================ ==================================
+
+Both minimums hold with both clocks running. Every port accepts a transfer
+in the first cycle after its reset ends. The specification requires no
+order between the two. Each may be asserted alone, in mid-traffic, or
+together with the other, and the interface specification (Register ring)
+gives the outcome of each case for a ring access in flight. ``rst_n`` keeps
+the stored coefficient rows, but a row that was being assembled when it
+asserted must be written again. During shift the tester holds both resets
+high.
+
+Estimates
+---------
+
+The memories have typical-only timing views, so the following are estimates:
+
+* every timing figure of a path through a memory, the lane's hold miss among
+  them (the partitions' constraints derate the memories by 10% instead of
+  5% for this reason),
+* the partitions' Liberty views, whose arcs include those paths, and so
+  the top's slack and port budgets timed on them,
+* power and IR drop, in which each memory counts a stated figure.
+
+Open
+----
+
+* No level is signed off. The lane misses hold by 2.5 ps at FF on two
+  memory write-data endpoints (``runs/dm_lane/signoff.txt``).
+* The regrouped dematcher has no final database yet, so the base's hand-off
+  waits for it and for the top rebuilt on its views.
+* Flat insertion (719.6 ps) and skew (282.6 ps) miss their limits in the last
+  measurement (third pass), and the rebuilt trunk was judged at global route
+  only.
+* The top's IR drop with the partitions' power (1.77%), one VDD to VSS short
+  in the merged GDS and DRC markers inside the dematcher's outline are open
+  in ``signoff/pending``.
+* B1 was tried only on the third pass's top. Its pins, budgets and changed
+  cell count on the final base are not yet in.
+* The hand-off holds no abstract (LEF and Liberty) of ``dm_top`` itself.
