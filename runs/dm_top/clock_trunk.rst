@@ -77,3 +77,38 @@ detailed route and extraction can judge them, since the global route's
 estimate lowers a wide wire's resistance without raising its capacitance.
 The tree stage still estimates every clock net on M5, so it reads the trunk
 about 28 ps slow.
+
+Dematcher tap ahead of the centre
+---------------------------------
+
+The regrouped dematcher's tree takes 384 to 403 ps from its pin, 60 to
+80 ps more than its share, while the lanes' trees take 307 ps at SS (the
+lane's slow view). Its tap now hangs on the line ahead of the two centre
+buffers, and after the tree ``post_cts.tcl`` puts BUFx4f delay buffers in
+front of any partition pin whose arrival plus the partition's insertion lies
+more than 10 ps before the 540 ps target. The trial ran ``make top-cts
+THREADS=1`` into a folder of its own, on the fourth-pass lane views and the
+third-pass dematcher views (insertion 457 ps, so the dematcher figure below
+is not the regrouped one), on the flow's M5 estimate after the tree.
+
+================ ================ ========================
+pin              tap on centre    tap ahead of the centre
+================ ================ ========================
+u_lane_xi/clk    280.8            287.2
+u_dematcher/clk  216.0            192.0
+================ ================ ========================
+
+A first try hung the dematcher's pin on the line with no tap. Its 18 fF at
+the end of the 138 um line gave the pin a 374 ps transition and put the
+lanes' pins at 381 ps, so the tap stays.
+
+With the views' insertion the lanes land at about 595 ps and no partition
+is early, so no delay buffer went in. Run again with the insertion figures
+set to 200 ps (lane) and 300 ps (dematcher) on the command line, to see the
+step act, it put the lanes' pins at 337.5 to 339.0 ps and the dematcher's
+at 244.1 ps, all four lanes and the dematcher within 2.5 ps below the
+target and 4.1 ps above it.
+
+The lanes stay 55 ps after the target on these figures. The remaining
+levers are the trunk's wire (wider M6 and M7) and the lanes' own trees,
+and neither was changed here.
