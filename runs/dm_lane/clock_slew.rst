@@ -68,3 +68,33 @@ data. The repair's hold pass uses the session's estimate for the new nets
 and aims at a 10 ps margin, which the extracted wires did not bear out on
 these two. A hold pass on the extracted wires after the ECO route,
 with a second ECO route, is the fix we would make next. It was not run.
+
+Second round
+------------
+
+The repair on the routed database now has a second round
+(``flow/scripts/partition_eco_post.tcl``), which reads the first round's
+extracted wires and repairs again where a slack is negative or a clock net
+is over the slew limit, then routes the changed nets. On the lane the first
+round gave the same result as before (setup +14.9 ps, hold -2.5 ps), and
+the second round found hold short and four clock nets over 62 ps at SS:
+
+================================== =========================================
+step                               second round
+================================== =========================================
+clock nets                         three pair gates ICGx2 to ICGx3 (63.4 to
+                                   67.6 ps), one leaf split (75.1 ps)
+hold                               44 endpoints, 47 hold buffers
+nets routed again                  128 touched, 78 wires taken up
+ECO route                          281 markers at pass 0, 0 at pass 6
+after, flow (extracted wires)      setup +14.8 ps, hold +4.7 ps
+================================== =========================================
+
+Sign-off (``make signoff-verdict-dm_lane THREADS=4``) then passed every
+check: setup +14.8 ps, hold +4.7 ps at FF, clock slew 41.9 ps at TT, clock
+skew 81.3 ps (91.2 ps before the round), IR drop 0.58% (``signoff.txt``).
+The first sign-off run after the round failed only because the pending row
+for the old hold miss no longer had a failure under it. Scan shift passes
+on the new netlist (``make scan-shift-dm_lane``, 1,350 flops). The lane's
+views were written again, with a mean register clock arrival of 305.8 ps
+at SS, 234.1 ps at TT and 193.0 ps at FF.

@@ -1,0 +1,51 @@
+dm_dematcher: repair on the routed database
+===========================================
+
+The regrouped dematcher's detailed route ended with no marker
+(``regroup.rst``). On its extracted wires the flow read setup -360.4 ps
+(TNS -4,867.1 ps) and hold -19.2 ps before any repair. The worst path ran
+from a table entry control to copy A's row register clock gates through an
+AND2x2 driving 38.6 fF, whose 290 ps was mostly a slow transition.
+
+Run
+---
+
+``make dm_dematcher-eco PARTITION_THREADS=10``, then ``make
+dm_dematcher-final dm_dematcher-abstract`` for the second round, the final
+stage and the views. The first round (``flow/scripts/partition_eco.tcl``)
+reads the router's extracted wires and then:
+
+* repairs clock slew (three leaf nets split once, 16 drivers upsized; the
+  session still read 97.2 ps at one split net, whose parasitics are those of
+  the whole net until the ECO route),
+* puts five BUFx12f repeaters on ``scan_out``, whose chain ends 395 um east
+  of its port on the west edge (``port_repeaters.tcl``),
+* repairs slew and capacitance (123 buffers, 33 cells resized), which took
+  setup from -360.4 to -167.8 ps,
+* repairs setup to +0.1 ps (61 cells resized, 12 pin swaps) and hold to
+  +10.0 ps on its own estimate (320 hold buffers),
+* legalizes (largest move 24.3 um) and takes up the wires of the 3,100
+  nets whose pins or cells changed (2,647 wires).
+
+In the stopped run of the fourth pass, without the repeaters, setup repair
+had ended at -44.7 ps on ``scan_out`` alone: the port's 395 um wire took
+394 ps with a 1,182 ps transition, and the repair, which reads wire load
+models for the nets it makes, could not rebuffer it (RSZ-0075).
+
+The incremental global route ended with congestion and took the
+non-default rule off four clock nets (GRT-0273), among them two spine tap
+nets (``clknet_0_clk_spine_tap_0_out`` and ``..._1_out``). It took about
+50 minutes, because the router retries its extra passes after each net.
+
+The ECO detailed route then ran:
+
+======= ======== ==========
+pass    markers  minutes
+======= ======== ==========
+0       29,219   35
+1       3,344    33
+2       2,463    23
+3       691      17
+======= ======== ==========
+
+It fell below 1,000 at pass 3, as the first route did (699).
