@@ -11,7 +11,7 @@ has its RX amplitude pins on the east edge. Revision B1 moves them to the
 north edge and changes the two amplitude budgets. Its other pins, its
 outline and its clock trees are the base's.
 
-The block is not signed off at any level. Every figure below names the run
+The lane is signed off, and the dematcher and the top are not. Every figure below names the run
 that made it. The final runs of the dematcher and of the top in this pass
 had not finished when these notes were written, so the dematcher's and the
 top's figures are those of the most recent recorded runs, and each section
@@ -222,10 +222,9 @@ B1's amplitude buses.
 
 Inside the block each lane's ports have half of the clk period on each side,
 and the dematcher's RX sample inputs a quarter and its other ports a half.
-The lane met them in its sign-off run (setup +14.9 ps over all endpoints,
-``runs/dm_lane/signoff.txt``), where its one hold miss lies inside, on memory
-write data. The dematcher's last recorded sign-off missed setup by 115.8 ps
-on ``amp_sof`` into a memory address (third pass,
+The lane met them in its sign-off run (setup +14.8 ps and hold +4.7 ps over
+all endpoints, fifth pass, ``runs/dm_lane/signoff.txt``). The dematcher's
+last recorded sign-off missed setup by 115.8 ps on ``amp_sof`` into a memory address (third pass,
 ``runs/dm_dematcher/signoff.txt``), and the regrouped RTL registers that
 address beside each table copy. Its final run's figure is not yet in.
 
@@ -278,6 +277,18 @@ clock cell may be added, moved or resized.
      - 215 ps
      - 196.1 ps
      - same
+   * - dematcher tap ahead of the centre, lane pins / dematcher pin
+     - 240 / 215 ps
+     - 287 / 192 ps after the tree (M5 estimate), third-pass dematcher view
+     - trial, ``runs/dm_top/clock_trunk.rst``
+   * - lane, pin to registers (mean)
+     - 300 +- 20 ps
+     - 305.8 ps SS, 234.1 ps TT, 193.0 ps FF
+     - lane's views, fifth pass (``runs/dm_lane/clock_slew.rst``)
+   * - lane, own clock skew
+     - none of its own
+     - 81.3 ps
+     - lane sign-off, fifth pass (``runs/dm_lane/signoff.txt``)
    * - ring_clk, all sinks
      - none
      - 120.2 ps mean, 5.3 ps skew (SS)
@@ -311,7 +322,7 @@ M7 pins, and 2% in each partition, fed over its M6 pins.
    * - ``dm_lane``
      - 18.0 mW
      - 0.58% (2%)
-     - lane sign-off, fourth pass (``runs/dm_lane/signoff.txt``)
+     - lane sign-off, fifth pass (``runs/dm_lane/signoff.txt``)
    * - ``dm_dematcher``
      - 36.1 mW
      - 0.42% VDD, 0.42% VSS (2%)
@@ -389,8 +400,7 @@ Estimates
 
 The memories have typical-only timing views, so the following are estimates:
 
-* every timing figure of a path through a memory, the lane's hold miss among
-  them (the partitions' constraints derate the memories by 10% instead of
+* every timing figure of a path through a memory (the partitions' constraints derate the memories by 10% instead of
   5% for this reason),
 * the partitions' Liberty views, whose arcs include those paths, and so
   the top's slack and port budgets timed on them,
@@ -399,8 +409,8 @@ The memories have typical-only timing views, so the following are estimates:
 Open
 ----
 
-* No level is signed off. The lane misses hold by 2.5 ps at FF on two
-  memory write-data endpoints (``runs/dm_lane/signoff.txt``).
+* Only the lane is signed off (``runs/dm_lane/signoff.txt``). The
+  dematcher and the top are not.
 * The regrouped dematcher has no final database yet, so the base's hand-off
   waits for it and for the top rebuilt on its views.
 * Flat insertion (719.6 ps) and skew (282.6 ps) miss their limits in the last

@@ -11,33 +11,37 @@ what is seen at its ports and registers in `doc/interface.rst`.
 
 ![Top level, placed](runs/dm_top/placement.png)
 
-The design is not signed off. In the fourth pass the dematcher was
+The lane is signed off (`SIGNOFF PASS`, `runs/dm_lane/signoff.txt`); the
+dematcher and the top are not. In the fourth pass the dematcher was
 redesigned after its engine channel proved unroutable
 (`runs/dm_dematcher/route_cause.rst`): each lane's six ranking engines now
 have a row register and a group region of their own, and the row address is
 registered beside each table copy, which puts RX latency at 9 of 10 clocks.
 The regrouped dematcher's detailed route ends with no marker after 16
-router passes (`runs/dm_dematcher/regroup.rst`). Its repair on the routed
-database, its sign-off and the top's rebuild on its views had not finished
-when the pass ended. The repair on the routed database now also repairs
-clock slew, which brought the lane's clock slew from 63.7 ps to 41.9 ps at
-TT. The lane's sign-off now fails only on hold, by 2.5 ps on two memory
-write-data endpoints at FF (`runs/dm_lane/signoff.txt`,
-`runs/dm_lane/clock_slew.rst`). The top's
-fixes (payload input register at the pins, reset timing in shift, the
-channel grid, the fixed register clock target, abstracts blocked up to M6)
-are in its scripts and were tried on the third pass's partition views
-(`runs/dm_top/closure.rst`). The top's IR drop at the dematcher is set by
-where the sign-off draws a hardened block's current, and is open as a tool
-row (`runs/dm_top/ir_cause.rst`).
-The top's clock trunk was rebuilt in fewer, longer stages on M6 and M7,
-which brings the lanes' clock pins to about 252 ps and the dematcher's to
-196 ps at global route, against 240 and 215 ps (`runs/dm_top/clock_trunk.rst`).
+router passes (`runs/dm_dematcher/regroup.rst`). The repair on a routed
+partition now runs in two rounds, the second on the first round's extracted
+wires, and puts repeaters on long port nets. That brought the lane's hold
+from -2.5 ps to +4.7 ps. On the dematcher the first round's ECO route was
+still running when this pass ended, at 275 markers after pass 5
+(`runs/dm_dematcher/eco.rst`), so the dematcher has no final database and no
+sign-off run of this RTL, and the top has not been rebuilt on its views.
+The top's fixes (payload input register at the pins, reset timing in shift,
+the channel grid, the fixed register clock target, abstracts blocked up to
+M6) were tried on the third pass's partition views
+(`runs/dm_top/closure.rst`). The top's clock trunk was rebuilt in fewer,
+longer stages on M6 and M7, and the dematcher's tap now hangs ahead of the
+centre buffers, because its own tree is the longest; a partition pin that
+lands early gets delay buffers after the tree (`runs/dm_top/clock_trunk.rst`).
+The top's IR drop at the dematcher is set by where the sign-off draws a
+hardened block's current, and is open as a tool row
+(`runs/dm_top/ir_cause.rst`).
 Revision B1, the RX amplitude bus moved to the north edge, is a script on
 the routed base top (`make b1`, `eco/`). It was tried on the third pass's
 routed top only, where its amplitude ports met their budgets with 61 of the
 top's cells changed (0.67%) and the clock trees unchanged
-(`runs/dm_top_b1/trial.rst`).
+(`runs/dm_top_b1/trial.rst`). `make handoff` and `make handoff-b1` collect
+the views that chip integration needs, and `doc/integration.rst` describes
+the block's pins, budgets, clocks, power, scan and resets for it.
 Timing figures are at SS (setup) and FF (hold) with the 5% derates and
 30 / 8 ps of uncertainty, and the memories have typical-only views, so every
 figure that rests on them is an estimate. The runs are in
@@ -57,17 +61,17 @@ figure that rests on them is an estimate. The runs are in
 | mutants, control logic | 14 of 20 | top 15, lane 20, dematcher 17 of 20 | same |
 | four-state reset simulation | no control output unknown after reset | passes; fails on an RTL copy without the run reset | `make reset-xcheck reset-xcheck-bad` |
 | scan chains | one per partition, four at the top | lane 1,350 flops, dematcher 4,114, top chain 2 990 and chain 3 145 of its own | `flow/scripts/scan_insert.tcl`, `scan_chains.txt` beside each database |
-| scan shift simulation | every chain, final netlist | lane (1,350 flops, final netlist after the clock slew repair) passes; dematcher and top only on the third pass's netlists (4,114 flops; four chains) | `make scan-shift-NAME`, `make scan-shift-bad` |
+| scan shift simulation | every chain, final netlist | lane (1,350 flops, final netlist after the second repair round) passes; dematcher and top only on the third pass's netlists (4,114 flops; four chains) | `make scan-shift-NAME`, `make scan-shift-bad` |
 | lane setup slack after the tree (SS) | no worse than -50 ps | +72.0 ps | `make dm_lane-cts`, `runs/README.rst` |
 | lane hold slack after the tree (FF) | no worse than 0 | +8.4 ps (1,722 hold buffers, memories in the registers' window) | same |
-| lane slack, routed (sign-off) | 0 | setup +14.9 ps; hold -2.5 ps at FF on 2 endpoints (memory write data); clock slew 41.9 ps at TT against 60 (63.7 ps before the clock slew repair) | `signoff run signoff/dm_lane.toml`, `runs/dm_lane/signoff.txt` |
+| lane slack, routed (sign-off) | 0 | setup +14.8 ps, hold +4.7 ps at FF; clock slew 41.9 ps at TT against 60; clock skew 81.3 ps; `SIGNOFF PASS` | `make signoff-verdict-dm_lane THREADS=4`, fifth pass, `runs/dm_lane/signoff.txt` |
 | dematcher setup / hold after the tree | as above | -29.9 ps (one endpoint) / +1.4 ps (2,190 hold buffers), regrouped | `make dm_dematcher-cts`, `runs/dm_dematcher/regroup.rst` |
 | top setup slack, routed (SS) | no worse than -50 ps | third pass, flow: -57.0 ps (TNS -4,765.5 ps; `tx_pl_valid` into the unpacker), hold +4.3 ps; sign-off: -58.6 ps on 149 endpoints at func SS, removal from `rst_n` in shift mode -77.3 ps (6 endpoints), hold in shift at FF -11.1 ps (1 endpoint) | `make top-final`, `runs/dm_top/signoff.txt` |
 | flat clock insertion | at most 595 ps | third pass: 719.6 ps at SS (all clk sinks), 477.8 ps at FF | `make clock-skew`, `runs/flat_timing` |
 | top's own registers | within 40 ps | 39.5 ps at SS, 40.0 ps at FF (flat); flat skew over all clk sinks 282.6 ps at SS, 186.7 ps at FF against 100 | same |
 | global route overflow | 0 | top 0 (third pass), lane 0, dematcher 40 after 15 extra passes (regrouped; 408 in the third pass), cleared by the detailed route | `runs/dm_dematcher/regroup.rst` |
-| detailed route violations | 0 | lane 0 (and 0 after the repair), top 0 (third pass), regrouped dematcher 0 after 16 passes (22,677 at pass 0, 699 at pass 3); the dematcher's repair on the routed database not finished | `make dm_lane-final`, `make top-route`, `make dm_dematcher-final` |
-| static IR drop | partitions 2%, top 1% | lane 0.58%; dematcher VDD 0.42%, VSS 0.42% (third pass); top VDD 0.68%, VSS 18.3% (third pass, at the trunk tap `clk_tap_u_lane_xi`); fourth-pass trial 0.77% on the top's own cells, 1.77% with the partitions' power drawn at their centres (tool row, `runs/dm_top/ir_cause.rst`) | `signoff run signoff/NAME.toml`, `runs/NAME/signoff.txt` |
+| detailed route violations | 0 | lane 0 (and 0 after both repair rounds), top 0 (third pass), regrouped dematcher 0 after 16 passes (22,677 at pass 0, 699 at pass 3); the dematcher's first repair round's ECO route at 275 after pass 5 when the pass ended (`runs/dm_dematcher/eco.rst`) | `make dm_lane-final`, `make top-route`, `make dm_dematcher-final` |
+| static IR drop | partitions 2%, top 1% | lane 0.58% (fifth pass); dematcher VDD 0.42%, VSS 0.42% (third pass); top VDD 0.68%, VSS 18.3% (third pass, at the trunk tap `clk_tap_u_lane_xi`); fourth-pass trial 0.77% on the top's own cells, 1.77% with the partitions' power drawn at their centres (tool row, `runs/dm_top/ir_cause.rst`) | `signoff run signoff/NAME.toml`, `runs/NAME/signoff.txt` |
 | outline | 2:1 | 429.84 x 214.92 um, 2.000 | `make top-floorplan-check` |
 | partition utilization | 46% | lane 46.8% (routed, sign-off); dematcher 47% placed, regrouped (1,020 more row flops) | sign-off placement; `make top-floorplan-check` |
 | channels | at most 12 um | 11.664, 11.232, 10.8 um | `make top-floorplan-check` |
@@ -75,35 +79,33 @@ figure that rests on them is an estimate. The runs are in
 | cells (first synthesis) | about 114,000 | 115,290 at LANE_PAIRS = 3 | `runs/cell_counts.rst` |
 
 Each failing check is a row in `signoff/pending`. The third pass's
-sign-off runs of the dematcher and the top are kept in
-`runs/dm_dematcher/signoff.txt` and `runs/dm_top/signoff.txt`, and its flat
-timing over the hierarchy, which missed setup by 109.8 ps and hold by
-57.0 ps at func SS, in `runs/flat_timing`.
+sign-off run of the dematcher is kept in `runs/dm_dematcher/signoff.txt`,
+the fourth pass's trial sign-off of the top in `runs/dm_top/signoff.txt`,
+and the third pass's flat timing over the hierarchy, which missed setup by
+109.8 ps and hold by 57.0 ps at func SS, in `runs/flat_timing`.
 
 ## Known weaknesses
 
-These are open after the fourth pass through the flow:
+These are open after the fifth pass through the flow:
 
 * The regrouped dematcher routes with no marker, but its repair on the
-  routed database, its abstracts and its sign-off had not finished when the
-  pass ended. The repair's first run was stopped, because the partition's
-  global-route script skipped the incremental route that gives the
-  repair's new nets their guides. Before the repair, setup read -360.4 ps on
-  the routed wires, on a table entry control that reaches copy A's row
-  register gates through an AND2x2 driving 38.6 fF (290 ps). The stopped
-  run's repair had reported -44.7 ps, on `scan_out` alone, but on its own
-  wire estimate, not on extracted wires.
+  routed database had not finished when the pass ended, so it has no final
+  database, abstracts or sign-off run. The first round's repair took setup
+  from -360.4 ps to +0.1 ps and hold from -19.2 ps to +10.0 ps on its own
+  estimate, with 320 hold buffers and five repeaters on `scan_out`, whose
+  chain ends 395 um from its port. Its ECO route takes about 35 minutes a
+  pass, and its incremental global route about 50 minutes, because the
+  router takes the non-default rule off one clock net at a time and repeats
+  its extra passes after each (four nets, two of them spine taps).
 * The dematcher's tree misses its budget: its register groups lie at 384 to
   403 ps from its pin at SS against 325 +- 20 ps, and bringing its memories
   into the registers' window cost 2,190 hold buffers on their inputs (1,245
   in the third pass, on their outputs). Its utilization is 47% placed against
   the 46% sizing, with the 1,020 added row flops.
-* The lane fails sign-off on hold by 2.5 ps at FF on two memory write-data
-  endpoints. The repair's hold pass works on its own estimate of the new
-  nets, and no hold pass runs on the extracted wires after the ECO route.
-  Its clock slew repair judges a split net's copies on the parasitics of the
-  whole net until the ECO route, so a net is split once even where half its
-  sinks would still be over the limit (`runs/dm_lane/clock_slew.rst`).
+* The scan chains are stitched by nearest neighbour from `scan_in`, so a
+  chain can end far from `scan_out` (395 um in the dematcher). The repair's
+  port repeaters mend the timing of such a net, but the stitch does not yet
+  aim its end at the port.
 * The top's IR check draws each hardened partition's whole current at one
   column at its centre, on each of its M6 supply pins, so 11.5 of the
   12.4 mV at the dematcher fall in 2.7 um of its own pin. The row is a tool
@@ -116,6 +118,11 @@ These are open after the fourth pass through the flow:
   pass's partitions, where the routed trial met setup (+22.0 ps in the
   flow's final report) and hold (+4.2 ps) with no router marker; its
   sign-off run did not finish in the pass (`runs/dm_top/closure.rst`).
+* With the lane's slow view (305.8 ps from its pin) and the trunk's 287 ps
+  after the tree, the lanes' registers land about 55 ps after the 540 ps
+  target, and the dematcher's tree (384 to 403 ps against 325 ps) puts its
+  registers later still. The trunk's wire and the partitions' own trees are
+  what is left to change (`runs/dm_top/clock_trunk.rst`).
 * Flat clock insertion and skew were last measured in the third pass
   (719.6 ps and 282.6 ps at SS, `runs/flat_timing`). The budget is now in the
   specification's floorplan section, and the top's registers are balanced to
@@ -269,6 +276,7 @@ full sign-off of one level. Each stage of the flow has its own target:
 | `make dm_lane-place-check`, `dm_lane-floorplan-check` | legal macros, connected supplies, and the floorplan and scan targets on the lane's placed database (in CI) |
 | `make place-check-bad`, `partition-floorplan-check-bad` | the two checks above on broken copies, which must fail |
 | `make b1`, `b1-ports`, `b1-check`, `b1-check-bad`, `b1-signoff` | revision B1 on the routed base top, its amplitude port slack, the changed-instance count per level (and its failing case), and its sign-off |
+| `make handoff`, `make handoff-b1` | every level built, then the hand-off views of the base or of B1 (merged GDS, netlists, partition LEF and Liberty per corner, SPEF, mode SDC) in `build/handoff/` |
 | `make signoff` | every level rebuilt to GDS, `signoff run` on each, and the project's own checks, with a summary in `build/signoff/summary.txt` |
 
 Build outputs go to `build/`, which may be a link to a cache folder. A stage
