@@ -65,3 +65,34 @@ and most of it is on the horizontal layers M4 and M6, which carry the long
 east-west nets of a 407 um strip and lose 26% and 32% of their tracks to the
 grid. The dematcher has no routed database, no GDS and no sign-off run in
 this session.
+
+Regrouped tree against its budget
+---------------------------------
+
+The specification gives the dematcher 325 +- 20 ps from its pin to its
+registers at SS. The regrouped tree put its groups at 384 to 403 ps after
+the tree. Two clock paths from a ``report_checks`` session on the routed
+database (``5_2_route.odb`` with its extracted wires, before the repair)
+show where the time goes:
+
+============================================ ========== ==========
+stage                                        free group gated group
+============================================ ========== ==========
+pin to spine tap (root, repeater, 2 levels)  180.6      186.3
+tree builder's levels above the group        50.9       79.0
+levelling buffers                            171.4      53.3
+clock gate                                   -          33.8
+tree builder's levels below the gate         -          67.0
+register clock pin                           403.7      425.2
+============================================ ========== ==========
+
+The gated groups set the level: behind a tap they pass two levels of the
+tree builder, the gate and two more levels, so they lie about 240 ps behind
+their tap. The free groups are then brought to them with up to nine BUFx4f
+levelling buffers (171 ps on the path above). The spine itself takes about
+180 ps, of which the root and its repeater take 76 ps on the 100 um from
+the pin to the first level. To reach 325 ps the gated groups must lose
+about 100 ps: a spine of one stage less with the gates fed straight from
+the taps (one level above the gate instead of two), and the gates' own
+fan-out trees kept to one level by placing each gate at its flops'
+centroid. This was not tried in this pass.
