@@ -78,18 +78,18 @@ show where the time goes:
 ============================================ ========== ==========
 stage                                        free group gated group
 ============================================ ========== ==========
-pin to spine tap (root, repeater, 2 levels)  180.6      186.3
-tree builder's levels above the group        50.9       79.0
-levelling buffers                            171.4      53.3
+pin to spine tap (root, repeater, 2 levels)  180.6      186.6
+tree builder's levels above the group        50.9       87.4
+levelling buffers                            172.2      50.5
 clock gate                                   -          33.8
 tree builder's levels below the gate         -          67.0
 register clock pin                           403.7      425.2
 ============================================ ========== ==========
 
 The gated groups set the level: behind a tap they pass two levels of the
-tree builder, the gate and two more levels, so they lie about 240 ps behind
+tree builder, the gate and two more levels, so they lie about 239 ps behind
 their tap. The free groups are then brought to them with up to nine BUFx4f
-levelling buffers (171 ps on the path above). The spine itself takes about
+levelling buffers (172 ps on the path above). The spine itself takes about
 180 ps, of which the root and its repeater take 76 ps on the 100 um from
 the pin to the first level. To reach 325 ps the gated groups must lose
 about 100 ps: a spine of one stage less with the gates fed straight from
