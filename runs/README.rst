@@ -76,7 +76,7 @@ dm_top       trunk of 138 um stages on M6 and M7    clock tree   -         -    
 dm_top       same                                   global route -         -         -           0        -       lanes 251 to 253 ps, dematcher 196 ps
 dm_top_b1    B1 on the third pass's routed top      routed       -60.0     -         +0.84       -        0       61 top cells changed (0.67%), none in the partitions
 dm_lane      second repair round, extracted wires   routed       +14.8     0         +4.7        -        0       47 hold buffers, 4 clock nets; sign-off PASS
-dm_dematcher repair, scan_out repeaters, round 1    ECO route    -         -         -           -        691     29,219 markers at pass 0, 691 at pass 3; running
+dm_dematcher repair, scan_out repeaters, round 1    ECO route    -         -         -           -        691     29,219 at pass 0, 86 at pass 12; not finished
 dm_top       dematcher tap ahead of the centre      clock tree   -         -         -           -        -       lanes 287 ps, dematcher 192 ps (216 before)
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 

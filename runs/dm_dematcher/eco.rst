@@ -46,6 +46,23 @@ pass    markers  minutes
 1       3,344    33
 2       2,463    23
 3       691      17
+4       376      11
+5       275      9
+6       274      8
+7       270      7
+8       270      16
+9       225      10
+10      133      15
+11      88       20
+12      86       16
 ======= ======== ==========
 
-It fell below 1,000 at pass 3, as the first route did (699).
+It fell below 1,000 at pass 3, as the first route did (699), and then
+stalled between passes 5 and 8 at about 270, most of them on M6 (49 shorts
+and 36 end-of-line keep-outs at pass 7), where the spine and the
+partition's supply pins run. The later passes cleared them more slowly
+than the first route did (76 at its pass 8). The route was still running,
+at 15 to 20 minutes a pass, when the fifth pass ended, so the round wrote
+no database. The second round, the final stage, the views and the sign-off
+run of the dematcher are still to come, and the next run starts this round
+again from the router's database.

@@ -22,7 +22,7 @@ router passes (`runs/dm_dematcher/regroup.rst`). The repair on a routed
 partition now runs in two rounds, the second on the first round's extracted
 wires, and puts repeaters on long port nets. That brought the lane's hold
 from -2.5 ps to +4.7 ps. On the dematcher the first round's ECO route was
-still running when this pass ended, at 275 markers after pass 5
+still running when this pass ended, at 86 markers after pass 12
 (`runs/dm_dematcher/eco.rst`), so the dematcher has no final database and no
 sign-off run of this RTL, and the top has not been rebuilt on its views.
 The top's fixes (payload input register at the pins, reset timing in shift,
@@ -70,7 +70,7 @@ figure that rests on them is an estimate. The runs are in
 | flat clock insertion | at most 595 ps | third pass: 719.6 ps at SS (all clk sinks), 477.8 ps at FF | `make clock-skew`, `runs/flat_timing` |
 | top's own registers | within 40 ps | 39.5 ps at SS, 40.0 ps at FF (flat); flat skew over all clk sinks 282.6 ps at SS, 186.7 ps at FF against 100 | same |
 | global route overflow | 0 | top 0 (third pass), lane 0, dematcher 40 after 15 extra passes (regrouped; 408 in the third pass), cleared by the detailed route | `runs/dm_dematcher/regroup.rst` |
-| detailed route violations | 0 | lane 0 (and 0 after both repair rounds), top 0 (third pass), regrouped dematcher 0 after 16 passes (22,677 at pass 0, 699 at pass 3); the dematcher's first repair round's ECO route at 275 after pass 5 when the pass ended (`runs/dm_dematcher/eco.rst`) | `make dm_lane-final`, `make top-route`, `make dm_dematcher-final` |
+| detailed route violations | 0 | lane 0 (and 0 after both repair rounds), top 0 (third pass), regrouped dematcher 0 after 16 passes (22,677 at pass 0, 699 at pass 3); the dematcher's first repair round's ECO route at 86 after pass 12 when the pass ended (`runs/dm_dematcher/eco.rst`) | `make dm_lane-final`, `make top-route`, `make dm_dematcher-final` |
 | static IR drop | partitions 2%, top 1% | lane 0.58% (fifth pass); dematcher VDD 0.42%, VSS 0.42% (third pass); top VDD 0.68%, VSS 18.3% (third pass, at the trunk tap `clk_tap_u_lane_xi`); fourth-pass trial 0.77% on the top's own cells, 1.77% with the partitions' power drawn at their centres (tool row, `runs/dm_top/ir_cause.rst`) | `signoff run signoff/NAME.toml`, `runs/NAME/signoff.txt` |
 | outline | 2:1 | 429.84 x 214.92 um, 2.000 | `make top-floorplan-check` |
 | partition utilization | 46% | lane 46.8% (routed, sign-off); dematcher 47% placed, regrouped (1,020 more row flops) | sign-off placement; `make top-floorplan-check` |
