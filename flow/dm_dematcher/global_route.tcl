@@ -56,3 +56,80 @@ if {[info commands ::partition_global_route] eq ""} {
     ::partition_global_route {*}$args
   }
 }
+
+# Repair on global-route parasitics, ahead of the route that the detailed
+# router follows
+# The route of the fifth pass was left unrepaired until the routed database:
+# its extracted wires read setup -360.4 ps (a slow transition behind an
+# AND2x2 driving 38.6 fF) and hold -19.2 ps, and the first repair round on
+# the routed database changed 3,100 nets, whose ECO route stalled at about
+# 270 markers (runs/dm_dematcher/eco.rst). Here the clock slew, the long
+# port nets, slew and capacitance, setup and hold are repaired on the wires
+# of a first global route, and the flow's own global route then routes the
+# repaired netlist from the start, so that the repair on the routed database
+# has only what extraction adds to mend. This runs only inside the flow's
+# global-route stage; the ECO sessions source this file for the router's
+# settings alone.
+if {[info level] >= 1 && [lindex [info level 1] 0] eq "global_route_helper"} {
+  set route_repair_dir $::env(PARTITION_SCRIPTS)
+  source $route_repair_dir/clock_slew_repair.tcl
+  source $route_repair_dir/port_repeaters.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+
+  # long port nets, before the first route so that it routes their repeaters
+  port_repeaters 80 BUFx12f_ASAP7_75t_L
+  global_connect
+  detailed_placement
+
+  puts "route repair: first global route, for parasitics"
+  ::partition_global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  puts "route repair: before"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+
+  repair_design_helper
+  repair_timing_helper -setup
+  if {[catch {repair_timing_helper -hold} message]} {
+    puts "route repair: hold repair stopped: $message"
+  }
+  puts "route repair: after the data repair"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+
+  # Clock slew last, because its edits are made in the database, and the
+  # repair commands stop on nets changed outside them (EST-0104). The
+  # spine's cells and nets are dont_touch from the tree on. Its root read
+  # 122 ps of slew at SS on this route, so the slew repair may resize or
+  # split them, and they are held again after it.
+  set held_insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held_insts [$inst getName]
+    }
+  }
+  set held_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held_nets [$net getName]
+    }
+  }
+  set clock_limit [expr {[info exists ::env(CLOCK_SLEW_REPAIR_PS)] ? $::env(CLOCK_SLEW_REPAIR_PS) : 62}]
+  clock_slew_repair $clock_limit [lsearch -all -inline -not $::env(DONT_USE_CELLS) ICG*]
+  foreach name $held_insts {
+    [[ord::get_db_block] findInst $name] setDoNotTouch 1
+  }
+  foreach name $held_nets {
+    [[ord::get_db_block] findNet $name] setDoNotTouch 1
+  }
+
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  grt::clear_route_guides
+}
