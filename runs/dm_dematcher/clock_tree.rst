@@ -96,3 +96,49 @@ about 100 ps: a spine of one stage less with the gates fed straight from
 the taps (one level above the gate instead of two), and the gates' own
 fan-out trees kept to one level by placing each gate at its flops'
 centroid. This was not tried in this pass.
+
+Gates on taps of their own (trial)
+----------------------------------
+
+The sixth pass tried the first half of that idea on the committed placement
+(``3_place.odb``) in a scratch build, with the committed flow but for the
+spine script: in each eighth of the partition, the clock gates' clock pins
+were taken off the tap and given a BUFx16f of their own, placed at the
+gates' centroid and fed from the same spine level as the tap, so that no
+tree builder level lies above a gate. The spine kept its depth.
+
+=================================== ================= ========== =============
+tree                                group means (SS)  levelling  hold buffers
+=================================== ================= ========== =============
+committed (taps feed gates)         384 to 403 ps     410        2,190
+gates on taps of their own          369 to 386 ps     490        2,346
+=================================== ================= ========== =============
+
+It gained 15 ps. Before levelling, 113 of the 156 group means lay between
+330 and 380 ps, and the latest were the field gates of copy B's second row
+register (``u_rows_b/u_second/g_field[8..16]``, 377 to 379 ps), which set
+the levelling target. The clock path of a flop behind another field gate of
+that register (``g_field[0]``, 364.9 ps before levelling; the capture side
+of a setup check, early delays, ps from the clock edge) shows why the gates
+gained so little:
+
+::
+
+  clk (in)                                              4.2
+  clk_spine_root/Y (BUFx16f)                           26.7
+  clk_spine_1_1_repeater_1/Y                           68.4
+  clk_spine_1_1/Y                                     106.6
+  clk_spine_2_3/Y                                     144.8
+  clk_spine_gates_6/Y (40 gates, 61 fF, 60.8 ps slew) 194.0
+  clock_balance_0_134/Y (at the gate)                 256.4
+  clock_balance_1_280/Y                               273.9
+  u_rows_b/u_second/g_field[0].u_gate/u_icg/GCLK      300.7
+  two tree levels below the gate, flop clock pin      356.6
+
+The 40 gates of that eighth hang on 61 fF, whose wire to the far gates
+takes about 60 ps, and the spine still takes about 150 ps to its last level.
+The gates' own taps would need to sit beside each row register's gates and
+the spine would need one stage less before the groups could reach 325 ps.
+The trial was not carried into the route, and the committed tree stays as
+it was. Its figures come from the scratch build's clock-tree log, with
+placement parasitics.
