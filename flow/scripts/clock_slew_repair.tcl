@@ -110,6 +110,11 @@ proc clock_slew_repair { limit_ps dont_use {passes 3} {dry_run 0} } {
           continue
         }
         dict set split_nets [$net getName] 1
+        set sink_count [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]
+        if {$sink_count < 2} {
+          puts "clock slew repair: [$net getName] at [format %.1f $net_worst] ps, [$inst getName] ($master) drives one sink and is left as it is"
+          continue
+        }
         if {$dry_run} {
           puts "clock slew repair: [$net getName] at [format %.1f $net_worst] ps, [$inst getName] ($master) would be split"
         } else {
@@ -193,4 +198,38 @@ proc clock_slew_split { block net driver } {
   $copy setPlacementStatus PLACED
   puts "clock slew repair: [$net getName] split, $name ([[$inst getMaster] getName]) takes [llength $moved] of [llength $sinks] sinks at ([expr {$cx / 1000.0}], [expr {$cy / 1000.0}]) um"
   return $new_net
+}
+
+# A split copy of a buffer that the clock port drives goes beside that
+# buffer. Placed at its sinks' centroid, the dematcher's root copy hung 48 um
+# of wire on the clock port, which the constraints drive from a BUFx4, and
+# the pin read 78.7 ps of slew at SS on the global route.
+proc clock_slew_port_splits {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkslew_split_* [$inst getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getBTerms]] == 0} {
+      continue
+    }
+    set neighbour ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} {
+        set neighbour [$iterm getInst]
+        break
+      }
+    }
+    if {$neighbour eq ""} {
+      continue
+    }
+    lassign [$neighbour getLocation] x y
+    $inst setLocation [expr {$x + [[$neighbour getMaster] getWidth]}] $y
+    $inst setPlacementStatus PLACED
+    puts "clock slew repair: [$inst getName] moved beside [$neighbour getName] on the port net [$input getName]"
+    incr moved
+  }
+  return $moved
 }

@@ -35,6 +35,7 @@ source [file dirname [info script]]/clock_slew_repair.tcl
 source [file dirname [info script]]/port_repeaters.tcl
 eco_round 1 {
   set clock_limit [expr {[info exists ::env(CLOCK_SLEW_REPAIR_PS)] ? $::env(CLOCK_SLEW_REPAIR_PS) : 62}]
+  clock_slew_port_splits
   clock_slew_repair $clock_limit [lsearch -all -inline -not $::env(DONT_USE_CELLS) ICG*]
   port_repeaters 80 BUFx12f_ASAP7_75t_L
 
