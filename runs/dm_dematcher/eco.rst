@@ -66,3 +66,44 @@ at 15 to 20 minutes a pass, when the fifth pass ended, so the round wrote
 no database. The second round, the final stage, the views and the sign-off
 run of the dematcher are still to come, and the next run starts this round
 again from the router's database.
+
+Repair at global route (sixth pass)
+-----------------------------------
+
+The sixth pass began on a new machine with an empty build, so every level
+was rebuilt from the committed files. To keep the repair on the routed
+database small, the dematcher's global-route script now repairs on the
+wires of a first global route and then routes the repaired netlist afresh
+(``flow/dm_dematcher/global_route.tcl``). It puts the five ``scan_out``
+repeaters in before the first route, then repairs slew and capacitance,
+setup and hold, and last the clock slew, whose edits are made in the
+database (the repair commands stopped with EST-0104 on nets changed outside
+them when the clock repair came first). The spine's cells are dont_touch
+from the tree on, and the first try stopped with ODB-0368 on the root, so
+the clock repair lifts that for its own edits.
+
+``make dm_dematcher-grt PARTITION_THREADS=10`` (14 min 38 s):
+
+=============================== ============ ============ =========
+step                            setup ps     hold ps      overflow
+=============================== ============ ============ =========
+first route, before repair      -403.0       -28.2        37
+after the data repair           +0.2         +10.0        -
+the route that is kept          -74.2        -            24
+=============================== ============ ============ =========
+
+The data repair put in 163 buffers on 92 slew misses, repaired 14 setup
+endpoints (59 cells resized, 41 of them to a faster threshold voltage, four
+buffers, four pin swaps) and put in 355 hold buffers. The clock repair
+made 18 upsizes over three passes and split four nets, the spine's root
+among them, and left the worst clock sink at 84.4 ps at SS on its own
+estimate (``clock_balance_2_290``, a BUFx8 at the end of its family). The setup figure of the route that is kept is the flow's own
+report on its wires, after the clock repair.
+
+That report also showed the cost of the root's split: the copy went to its
+one sink's side, 48 um from the pin, and the clock port, which the
+constraints drive from a BUFx4, then read 78.7 ps of slew and 43 ps of
+delay at SS. The repair on the routed database now moves such a copy next
+to the buffer it copies (``clock_slew_port_splits`` in
+``flow/scripts/clock_slew_repair.tcl``), and a clock net with only one sink
+is reported and left, where it used to stop the repair.
