@@ -107,3 +107,64 @@ delay at SS. The repair on the routed database now moves such a copy next
 to the buffer it copies (``clock_slew_port_splits`` in
 ``flow/scripts/clock_slew_repair.tcl``), and a clock net with only one sink
 is reported and left, where it used to stop the repair.
+
+Route and repair on the routed database (sixth pass)
+----------------------------------------------------
+
+``make dm_dematcher-final dm_dematcher-abstract PARTITION_THREADS=11``
+routed the repaired netlist with no marker in 15 router passes (1 h 31 min),
+against 16 passes and 3 h 27 min on 8 threads in the fifth pass:
+
+======= ======= ======= ======= ======= ======= ======= ======= =======
+pass    0       1       2       3       4       6       8       10      14
+======= ======= ======= ======= ======= ======= ======= ======= =======
+markers 18,685  5,773   5,272   952     480     227     112     26      0
+======= ======= ======= ======= ======= ======= ======= ======= =======
+
+On the router's extracted wires, before any repair on them, setup read
+-97.2 ps (TNS -1,377.3 ps) and hold -11.4 ps, against -360.4 ps and
+-19.2 ps in the fifth pass. The first repair round then moved the root's
+copy beside the root, upsized one levelling buffer three times (76.5 to
+70.9 ps at SS), put in 78 buffers for slew and capacitance and 110 hold
+buffers, and repaired setup. It touched 1,932 nets and took up 1,742 wires.
+The ECO route ended with no marker in 17 passes (17,195 at pass 0, 256 at
+pass 3, 1 from pass 12 to 15; about 80 minutes).
+
+On the new wires, though, setup read -1,844.0 ps (TNS -344,484.3 ps). The
+worst path runs through new hold buffers whose nets the incremental global
+route had sent around the partition:
+
+::
+
+  u_rows_a/u_first/hold11340/Y (BUFx2)   68.0 fF  366.6 ps slew
+  u_rows_a/u_first/_3307_/Y (INVx1)      52.7 fF  1,002.2 ps slew  1,264.5 ps
+  hold11341/Y (BUFx2)                    67.2 fF  551.2 ps slew
+
+``hold11340``'s output net joins two pins that lie within 6 by 5 um
+(x = 50 to 55 um, y = 10 to 15 um), but its 329 route guides span x = 1.7 to
+96.3 um and the partition's whole height, and its detailed route is
+366.6 um long. ``net11340`` (pins within 5 by 5 um) has 401 guides over the
+same area and 356.9 um of wire. The incremental global route reported
+congestion and took the non-default rule off one gated clock net
+(GRT-0273), so the new nets in copy A's corner found no room nearby and
+were routed the long way round. The second round started on these wires
+and was stopped, since it would only have repaired the detours.
+
+The final database of this pass is therefore the router's own, without the
+repair on its wires (``make dm_dematcher-final dm_dematcher-abstract
+PARTITION_ECO=dm_lane PARTITION_THREADS=10``). Its sign-off run is below.
+
+The detours were looked at again in two scratch sessions that repeat the
+first round's data repair on the router's database and stop after the
+incremental global route. With the route script's layer adjustments, 285 of
+the 1,914 touched nets got guides reaching 20 um or more beyond their pins
+(worst 155.6 um). With every adjustment set to 0, which gives the router
+the layers' whole capacity, 305 did (worst 152.0 um), and the same gated
+clock net lost its non-default rule. So the adjustments are not the cause.
+The incremental route holds the existing nets' guides as used capacity,
+and copy A's corner has none left for the new nets, however the layers are
+set. The fix that this points to is a repair that needs no new route in
+that corner: either the repair at global route takes the margin that the
+extracted wires later need (hold and slew), or the repair on the routed
+database routes the design again from a fresh global route. Neither was
+run in this pass.
