@@ -160,10 +160,11 @@ incremental global route. With the route script's layer adjustments, 285 of
 the 1,914 touched nets got guides reaching 20 um or more beyond their pins
 (worst 155.6 um). With every adjustment set to 0, which gives the router
 the layers' whole capacity, 305 did (worst 152.0 um), and the same gated
-clock net lost its non-default rule. So the adjustments are not the cause.
-The incremental route holds the existing nets' guides as used capacity,
-and copy A's corner has none left for the new nets, however the layers are
-set. The fix that this points to is a repair that needs no new route in
+clock net lost its non-default rule. So the adjustments are not the cause,
+and copy A's corner has no room left for the new nets however the layers
+are set. The likely reason is that the incremental route counts the
+existing nets' guides, which are wider than their wires, as used capacity.
+That was not checked. The fix that this points to is a repair that needs no new route in
 that corner: either the repair at global route takes the margin that the
 extracted wires later need (hold and slew), or the repair on the routed
 database routes the design again from a fresh global route. Neither was
