@@ -84,5 +84,29 @@ proc port_repeaters {limit_um master_name {dry_run 0}} {
     }
   }
   puts "port_repeaters: $added repeaters added"
+  port_net_names
   return $added
+}
+
+# A port's name stays on the net that reaches the port. After a chain on an
+# output, the chain's first net kept it, and the netlist writer then joined
+# that net to the port, which closed a loop through the repeaters and gave
+# scan_out two drivers (sign-off's structure, equiv and gatesim checks).
+proc port_net_names {} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name} {
+      continue
+    }
+    set other [$block findNet $name]
+    if {$other eq "NULL"} {
+      continue
+    }
+    set inner [regsub -all {[\[\]]} "port_repeater_${name}_in" _]
+    $other rename $inner
+    $net rename $name
+    puts "port_repeaters: net $name renamed $inner, and the port's net named $name"
+  }
 }
