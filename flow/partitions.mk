@@ -4,7 +4,11 @@ PARTITIONS := dm_lane dm_dematcher
 FLOW_HOME ?= /opt/orfs/flow
 PARTITION_THREADS ?= 4
 # partitions whose final stage starts from the repair on the routed database
-PARTITION_ECO ?= dm_lane dm_dematcher
+# The dematcher's repair round routes its new nets through an incremental
+# global route that sends them round copy A's corner (setup -1,844 ps on the
+# new wires, runs/dm_dematcher/eco.rst), so its final stage takes the
+# router's own database until that is mended.
+PARTITION_ECO ?= dm_lane
 
 include flow/partition_cells.mk
 
@@ -39,7 +43,8 @@ PARTITION_CTS_SCRIPTS := $(addprefix flow/scripts/, partition_pre_cts.tcl partit
 
 # A partition's own global-route script replaces PRE_GLOBAL_ROUTE_TCL and
 # sources the shared one, and its own clock tree script replaces PRE_CTS_TCL.
-partition_route_scripts = $(wildcard flow/$(1)/global_route.tcl)
+partition_route_scripts = $(wildcard flow/$(1)/global_route.tcl) \
+  $(if $(filter dm_dematcher,$(1)),flow/scripts/clock_slew_repair.tcl flow/scripts/port_repeaters.tcl)
 partition_cts_scripts = $(wildcard flow/$(1)/clock_tree.tcl)
 
 # results folder, then synthesis, layout, clock tree and route inputs
