@@ -78,6 +78,12 @@ dm_top_b1    B1 on the third pass's routed top      routed       -60.0     -    
 dm_lane      second repair round, extracted wires   routed       +14.8     0         +4.7        -        0       47 hold buffers, 4 clock nets; sign-off PASS
 dm_dematcher repair, scan_out repeaters, round 1    ECO route    -         -         -           -        691     29,219 at pass 0, 86 at pass 12; not finished
 dm_top       dematcher tap ahead of the centre      clock tree   -         -         -           -        -       lanes 287 ps, dematcher 192 ps (216 before)
+dm_lane      rebuilt on a new machine               routed       +14.8     0         +4.7        -        0       same figures; sign-off PASS again
+dm_dematcher repair at global route                 global route -74.2     -866.2    -           24       -       data repaired on a first route's wires
+dm_dematcher same                                   routed       -97.2     -1377.3   -11.4       -        0       15 router passes, 1 h 31 min; final database
+dm_dematcher same, repair on the routed database    ECO route    -1844.0   -344484.3 -1.9        -        0       new nets sent round copy A's corner; not used
+dm_dematcher gates on taps of their own (trial)     clock tree   -26.9     -26.9     +1.9        -        -       groups 369 to 386 ps; scratch build
+dm_top       final views of both partitions         clock tree   +3.0      0         +9.5        -        -       dematcher 578 ps, lanes 593 to 594 ps
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against

@@ -152,7 +152,25 @@ and was stopped, since it would only have repaired the detours.
 
 The final database of this pass is therefore the router's own, without the
 repair on its wires (``make dm_dematcher-final dm_dematcher-abstract
-PARTITION_ECO=dm_lane PARTITION_THREADS=10``). Its sign-off run is below.
+PARTITION_ECO=dm_lane PARTITION_THREADS=10``), and the dematcher is left out
+of ``PARTITION_ECO`` until the repair is mended. Its sign-off run is in
+``signoff.txt``.
+
+The first sign-off run of that database failed structure, equiv, gatesim
+and rtl on a loop through the ``scan_out`` repeaters, with two drivers on
+``scan_out``. The repeaters were right, but the chain's first net had kept
+the port's name, and the netlist writer joined it to the port.
+``port_repeaters`` now gives the port's name to the net that reaches the
+port (``port_net_names``), and ``flow/scripts/partition_port_names.tcl``
+applied the same renaming to the router's database, which changes no
+connection. The route stage's guard now also covers the two scripts that
+the global-route hook sources, and when it saw them changed it dropped the
+stage 5 results, as it should. The router's database was put back from a
+copy taken just before the renaming, renamed again, and finished with the
+flow's own ``do-finish`` and ``do-gds`` steps. From a checkout, ``make
+dm_dematcher-final`` renames inside the global-route stage instead. That
+rebuild was not run in this pass, so whether it gives the same route is not
+known.
 
 The detours were looked at again in two scratch sessions that repeat the
 first round's data repair on the router's database and stop after the
