@@ -12,10 +12,12 @@ north edge and changes the two amplitude budgets. Its other pins, its
 outline and its clock trees are the base's.
 
 The lane is signed off, and the dematcher and the top are not. Every figure below names the run
-that made it. The final runs of the dematcher and of the top in this pass
-had not finished when these notes were written, so the dematcher's and the
-top's figures are those of the most recent recorded runs, and each section
-says which. Timing is at SS for setup and at FF for hold, with 5% derates
+that made it. In the sixth pass the dematcher was signed off as far as its
+open classes (setup, hold, slew and clock slew, ``runs/dm_dematcher/signoff.txt``),
+and the top was rebuilt on both partitions' final views, with only its
+timing, electrical and placement checks run at sign-off
+(``runs/dm_top/sixth_pass.txt``). Where a figure comes from an older run,
+the section says so. Timing is at SS for setup and at FF for hold, with 5% derates
 and 30 ps (setup) and 8 ps (hold) of uncertainty.
 
 Hand-off views
@@ -224,9 +226,9 @@ Inside the block each lane's ports have half of the clk period on each side,
 and the dematcher's RX sample inputs a quarter and its other ports a half.
 The lane met them in its sign-off run (setup +14.8 ps and hold +4.7 ps over
 all endpoints, fifth pass, ``runs/dm_lane/signoff.txt``). The dematcher's
-last recorded sign-off missed setup by 115.8 ps on ``amp_sof`` into a memory address (third pass,
-``runs/dm_dematcher/signoff.txt``), and the regrouped RTL registers that
-address beside each table copy. Its final run's figure is not yet in.
+sign-off run misses setup by 97.2 ps on 48 endpoints inside it (table entry
+controls into ``u_table/tbl_rdata``) and hold by 9.3 ps at FF on 13, and its
+port budgets are met (sixth pass, ``runs/dm_dematcher/signoff.txt``).
 
 Clocks
 ------
@@ -247,16 +249,20 @@ clock cell may be added, moved or resized.
      - run
    * - flat insertion, all clk sinks
      - 595 ps
-     - 719.6 ps SS, 477.8 ps FF
-     - third pass, ``make clock-skew`` (``runs/flat_timing``)
+     - 558.4 ps SS, 357.3 ps FF
+     - sixth pass, ``make clock-skew`` (``runs/flat_timing``)
    * - flat skew, all clk sinks
      - 100 ps
-     - 282.6 ps SS, 186.7 ps FF
+     - 118.7 ps SS, 71.7 ps FF
      - same
    * - skew, top's own registers
      - 40 ps
-     - 39.5 ps SS, 40.0 ps FF
+     - 48.1 ps SS, 49.3 ps FF
      - same
+   * - dematcher, pin to registers (mean)
+     - 325 +- 20 ps
+     - 385 ps SS, 291 ps TT, 239 ps FF
+     - dematcher's views, sixth pass (``make dm_dematcher-abstract``)
    * - top's own registers, mean arrival
      - 540 ps target
      - 518 ps SS, 407 ps TT, 344 ps FF, 26 ps skew
@@ -294,11 +300,12 @@ clock cell may be added, moved or resized.
      - 120.2 ps mean, 5.3 ps skew (SS)
      - third pass (``runs/flat_timing``)
 
-On the fourth-pass trial the lanes' registers lie at about 630 ps and the
-dematcher's at about 730 ps, so the insertion limit and the flat skew are
-still missed. Flat insertion and skew have not been measured since the third
-pass, and the final run's figures are not yet in. The port registers were
-within 9.9 ps of the top's mean arrival in that trial. On the third pass's
+On the sixth pass's top the lanes' sinks lie at 439.6 to 536.6 ps at SS,
+the dematcher's at 462.9 to 558.4 ps and the top's registers at 445.0 to
+493.1 ps (midway between early and late arrival). The insertion limit is
+met, and the flat skew is missed because each partition spreads its own
+sinks by about 95 ps. The port registers were
+within 9.9 ps of the top's mean arrival in the fourth-pass trial. On the third pass's
 top, B1 moved the clk mean arrival from 702.97 to 703.09 ps and ring_clk's
 from 120.19 to 121.19 ps, with the clock skew at 39.94 ps against 39.98 ps
 (``runs/dm_top_b1/trial.rst``).
@@ -324,9 +331,9 @@ M7 pins, and 2% in each partition, fed over its M6 pins.
      - 0.58% (2%)
      - lane sign-off, fifth pass (``runs/dm_lane/signoff.txt``)
    * - ``dm_dematcher``
-     - 36.1 mW
-     - 0.42% VDD, 0.42% VSS (2%)
-     - third-pass sign-off (``runs/dm_dematcher/signoff.txt``)
+     - 41.2 mW
+     - 0.79% VDD, 0.62% VSS (2%)
+     - sixth-pass sign-off (``runs/dm_dematcher/signoff.txt``)
    * - ``dm_top``, own cells
      - 3.17 mW
      - 0.77% VDD, 0.77% VSS (1%)
@@ -340,8 +347,7 @@ Four lanes, the dematcher and the top's own cells add up to about 111 mW,
 which mixes the runs above. The top's 1.77% is set by where the sign-off
 check draws a hardened block's whole current (at one column at its centre),
 and 11.5 of its 12.4 mV fall along 2.7 um of the dematcher's own M6 pin. It
-is open as a tool row. The regrouped dematcher's power and IR drop are not
-yet in.
+is open as a tool row.
 
 Scan
 ----
@@ -359,16 +365,15 @@ chain in               out               clock    contents                     f
 ===== ================ ================= ======== ============================ ===============
 0     ``scan_in[0]``   ``scan_out[0]``   clk      lane XI, then lane XQ        2 x 1,350
 1     ``scan_in[1]``   ``scan_out[1]``   clk      lane YI, then lane YQ        2 x 1,350
-2     ``scan_in[2]``   ``scan_out[2]``   clk      dematcher, then the top's    4,114 + 990
+2     ``scan_in[2]``   ``scan_out[2]``   clk      dematcher, then the top's    5,173 + 903
                                                   clk flops
 3     ``scan_in[3]``   ``scan_out[3]``   ring_clk the top's ring_clk flops     145
 ===== ================ ================= ======== ============================ ===============
 
-The lane's count is that of its final netlist. The dematcher's is the third
-pass's, and the top's are those of the README's targets table. The
-regrouped dematcher adds 1,020 row flops, and its chain length is not yet
-in. The scan shift simulation passes on the lane's final netlist, and on
-the dematcher and the top only on the third pass's netlists.
+The counts are those of the sixth pass's final netlists. The scan shift
+simulation passes on the lane's and the dematcher's final netlists
+(``make scan-shift-dm_lane``, ``make scan-shift-dm_dematcher``); the top's
+result is in the README's targets table.
 
 Resets
 ------
@@ -411,11 +416,12 @@ Open
 
 * Only the lane is signed off (``runs/dm_lane/signoff.txt``). The
   dematcher and the top are not.
-* The regrouped dematcher has no final database yet, so the base's hand-off
-  waits for it and for the top rebuilt on its views.
-* Flat insertion (719.6 ps) and skew (282.6 ps) miss their limits in the last
-  measurement (third pass), and the rebuilt trunk was judged at global route
-  only.
+* The dematcher's final database is the router's own, without the repair
+  on its routed wires, so its setup, hold and slew misses stand
+  (``runs/dm_dematcher/eco.rst``). ``make handoff`` was not run on it.
+* Flat insertion is 558.4 ps at SS (limit 595), but flat skew is 118.7 ps at
+  SS (limit 100) and the top's own registers spread by 48.1 ps (limit 40),
+  sixth pass (``runs/flat_timing``).
 * The top's IR drop with the partitions' power (1.77%), one VDD to VSS short
   in the merged GDS and DRC markers inside the dematcher's outline are open
   in ``signoff/pending``.

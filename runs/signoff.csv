@@ -1,23 +1,16 @@
 name,figure,value
-dm_dematcher,bench_cycles,69778
-dm_dematcher,bench_rx_amplitudes_per_clock,12
-dm_dematcher,bench_rx_latency_clocks,8
-dm_dematcher,bench_tx_amplitudes_per_clock,12
-dm_dematcher,bench_tx_latency_clocks,8
-dm_dematcher,bench_workload_end_ns,70011.1
-dm_dematcher,bench_workload_start_ns,66863.6
-dm_dematcher,cell_area_um2,5620.01
+dm_dematcher,cell_area_um2,6459.71
 dm_dematcher,core_area_um2,25574.3
 dm_dematcher,die_area_um2,26589.7
 dm_dematcher,excepted_endpoints,0
 dm_dematcher,exceptions,2
-dm_dematcher,hold_slack_ns,-0.067859
+dm_dematcher,hold_slack_ns,-0.009266
 dm_dematcher,period_ns,1.015
-dm_dematcher,power_mw,36.1184
-dm_dematcher,setup_slack_ns,-0.115803
-dm_dematcher,synth_cells,38341
-dm_dematcher,timed_endpoints,19232
-dm_dematcher,wire_length_um,661797
+dm_dematcher,power_mw,41.1925
+dm_dematcher,setup_slack_ns,-0.097225
+dm_dematcher,synth_cells,42892
+dm_dematcher,timed_endpoints,23536
+dm_dematcher,wire_length_um,692605
 dm_lane,bench_cycles,69778
 dm_lane,bench_rx_amplitudes_per_clock,12
 dm_lane,bench_rx_latency_clocks,9

@@ -126,7 +126,9 @@ On the router's extracted wires, before any repair on them, setup read
 -19.2 ps in the fifth pass. The first repair round then moved the root's
 copy beside the root, upsized one levelling buffer three times (76.5 to
 70.9 ps at SS), put in 78 buffers for slew and capacitance and 110 hold
-buffers, and repaired setup. It touched 1,932 nets and took up 1,742 wires.
+buffers, and repaired setup to +0.9 ps (38 cells resized, seven pin swaps)
+and hold to +10.0 ps on its own estimate. It touched 1,932 nets and took up
+1,742 wires.
 The ECO route ended with no marker in 17 passes (17,195 at pass 0, 256 at
 pass 3, 1 from pass 12 to 15; about 80 minutes).
 

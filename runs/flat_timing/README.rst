@@ -2,42 +2,40 @@ Flat timing and flat clock skew on the final netlists
 =====================================================
 
 ``make flat-timing`` and ``make clock-skew`` linked the final netlists and
-SPEF of the three levels as rebuilt in the third pass: the top (placed,
-clocked and routed on both partitions' tree-stage views), the lane (after
-its repair on the routed database, signed off) and the dematcher (its
-two-pass detailed route, with 11,040 router markers left, so its parasitics
-are those of a dirty route). ``flat_timing_summary.txt`` and
-``clock_skew_summary.txt`` are the scripts' own output. The run on the
-second pass's netlists is in ``second_run``, and the first, on tree-stage
-partitions, in ``first_run``.
+SPEF of the three levels as rebuilt in the sixth pass: the top (placed,
+clocked and routed on both partitions' final views, ``make top-final
+THREADS=7``), the lane (after both repair rounds, signed off) and the
+dematcher (the router's own database, without the repair on its wires).
+``flat_timing_summary.txt`` and ``clock_skew_summary.txt`` are the scripts'
+own output. The third pass's run is in ``third_run``, the second's in
+``second_run`` and the first, on tree-stage partitions, in ``first_run``.
 
 ========== ============ ============ ============ ============
 mode       setup WNS    setup TNS    hold WNS     hold failing
 ========== ============ ============ ============ ============
-func, SS   -109.8 ps    -5,787 ps    -57.0 ps     765
-func, FF   +158.7 ps    0            -49.1 ps     42
-shift, SS  +775.4 ps    0            -77.3 ps     771
-shift, FF  +896.9 ps    0            -59.1 ps     49
+func, SS   -97.2 ps     -1,175.0 ps  +2.5 ps      0
+func, FF   +259.9 ps    0            -9.3 ps      10
+shift, SS  +821.8 ps    0            +2.5 ps      0
+shift, FF  +918.1 ps    0            -9.3 ps      10
 ========== ============ ============ ============ ============
 
-The second pass gave setup -73.6 ps at func SS and hold down to -74.7 ps.
-The dematcher's own sign-off run misses hold on 771 endpoints at SS (the
-memories' read data into the row registers, -67.9 ps) and setup by
--115.8 ps (``amp_sof`` into copy B's memory address), which is most of what
-the flat run sees.
+Both misses are the dematcher's own: its sign-off run reads setup
+-97.2 ps and hold -9.3 ps at FF on the same paths
+(``runs/dm_dematcher/signoff.txt``). The third pass gave setup -109.8 ps
+and hold down to -77.3 ps.
 
 Flat clock (functional mode, arrivals midway between early and late):
 
-============================== ========= ========= =========
-figure                         SS        FF        limit
-============================== ========= ========= =========
-insertion, all clk sinks       719.6 ps  477.8 ps  595 ps
-skew, all clk sinks            282.6 ps  186.7 ps  100 ps
-skew, top's own clk registers  39.5 ps   40.0 ps   40 ps
-============================== ========= ========= =========
+============================== ========= ========= ========= ===========
+figure                         SS        FF        limit     third pass
+============================== ========= ========= ========= ===========
+insertion, all clk sinks       558.4 ps  357.3 ps  595 ps    719.6 ps
+skew, all clk sinks            118.7 ps  71.7 ps   100 ps    282.6 ps
+skew, top's own clk registers  48.1 ps   49.3 ps   40 ps     39.5 ps
+============================== ========= ========= ========= ===========
 
-The top's registers sit at 680 to 720 ps at SS, the lanes' at 437 to
-612 ps and the dematcher's at 443 to 713 ps. Both partitions' sinks spread
-by over 160 ps inside the partition, and the lanes' mean lies about 120 ps
-before the top registers' mean (584 against 703 ps), so the
-flat skew cannot close by the top's balance alone.
+At SS the lanes' sinks lie at 439.6 to 536.6 ps, the dematcher's at 462.9
+to 558.4 ps and the top's registers at 445.0 to 493.1 ps. Each partition
+spreads its own sinks by about 95 ps, so the flat skew over all sinks
+cannot come within 100 ps until the partitions' own spread is smaller.
+The top's registers spread by 48 ps, over their 40 ps limit.
