@@ -8,8 +8,8 @@ its repair on the routed database, signed off) and the dematcher (its
 two-pass detailed route, with 11,040 router markers left, so its parasitics
 are those of a dirty route). ``flat_timing_summary.txt`` and
 ``clock_skew_summary.txt`` are the scripts' own output. The run on the
-second pass's netlists is in ``second_run``, and the first, on tree-stage
-partitions, in ``first_run``.
+second pass's netlists is in ``../second_run``, and the first, on tree-stage
+partitions, in ``../first_run``.
 
 ========== ============ ============ ============ ============
 mode       setup WNS    setup TNS    hold WNS     hold failing

@@ -12,29 +12,30 @@ what is seen at its ports and registers in `doc/interface.rst`.
 ![Top level, placed](runs/dm_top/placement.png)
 
 The lane is signed off (`SIGNOFF PASS`, `runs/dm_lane/signoff.txt`); the
-dematcher and the top are not. In the fourth pass the dematcher was
-redesigned after its engine channel proved unroutable
-(`runs/dm_dematcher/route_cause.rst`): each lane's six ranking engines now
-have a row register and a group region of their own, and the row address is
-registered beside each table copy, which puts RX latency at 9 of 10 clocks.
-The regrouped dematcher's detailed route ends with no marker after 16
-router passes (`runs/dm_dematcher/regroup.rst`). The repair on a routed
-partition now runs in two rounds, the second on the first round's extracted
-wires, and puts repeaters on long port nets. That brought the lane's hold
-from -2.5 ps to +4.7 ps. On the dematcher the first round's ECO route was
-still running when this pass ended, at 86 markers after pass 12
-(`runs/dm_dematcher/eco.rst`), so the dematcher has no final database and no
-sign-off run of this RTL, and the top has not been rebuilt on its views.
-The top's fixes (payload input register at the pins, reset timing in shift,
-the channel grid, the fixed register clock target, abstracts blocked up to
-M6) were tried on the third pass's partition views
-(`runs/dm_top/closure.rst`). The top's clock trunk was rebuilt in fewer,
-longer stages on M6 and M7, and the dematcher's tap now hangs ahead of the
-centre buffers, because its own tree is the longest; a partition pin that
-lands early gets delay buffers after the tree (`runs/dm_top/clock_trunk.rst`).
-The top's IR drop at the dematcher is set by where the sign-off draws a
-hardened block's current, and is open as a tool row
-(`runs/dm_top/ir_cause.rst`).
+dematcher and the top are not. In the sixth pass every level was rebuilt
+from the committed files on a new machine, and the lane gave the same
+figures and `SIGNOFF PASS` again. The dematcher, redesigned in the fourth
+pass after its engine channel proved unroutable
+(`runs/dm_dematcher/route_cause.rst`), now repairs slew, setup, hold and
+clock slew on the wires of a first global route before the route that the
+detailed router follows, and routed with no marker in 15 router passes. Its
+sign-off run passes every class but three: setup (-97.2 ps on 48
+endpoints), hold at FF (-9.3 ps on 13 endpoints), slew on 83 pins and clock
+slew on 18 pins (`runs/dm_dematcher/signoff.txt`). Those are what the
+repair on the routed database mends on the lane, but on the dematcher its
+incremental global route sent the new nets round copy A's corner (setup
+-1,844 ps on the new wires), so the final database is the router's own
+(`runs/dm_dematcher/eco.rst`). Its tree still misses its budget (384 to
+403 ps against 325 +- 20 ps, `runs/dm_dematcher/clock_tree.rst`).
+The top was rebuilt on both partitions' final views. It routed with no
+marker, and a sign-off run of its timing, electrical and placement checks
+alone met setup (+42.0 ps) and hold (+5.0 ps) in both modes but found four
+clock pins over the slew limit (148.2 ps at TT, `runs/dm_top/sixth_pass.txt`).
+Its full sign-off was not run in this pass. Over the final netlists, flat
+timing misses only on the dematcher's own paths, flat insertion is 558.4 ps
+at SS (limit 595, was 719.6), and flat skew is 118.7 ps at SS (limit 100, was
+282.6), set by each partition's own 95 ps spread (`runs/flat_timing`).
+B1 on this base, the hand-off build and release 1.0 were not run.
 Revision B1, the RX amplitude bus moved to the north edge, is a script on
 the routed base top (`make b1`, `eco/`). It was tried on the third pass's
 routed top only, where its amplitude ports met their budgets with 61 of the
@@ -60,48 +61,48 @@ figure that rests on them is an estimate. The runs are in
 | mutants, all modules | 26 of 30 | top 29, lane 27, dematcher 26 of 30 (by its own bench, `--out build/signoff/dem_mut_own`) | `make bench`; `signoff run signoff/NAME.toml -j 2 --only lock,design,bench,coverage,mutants` |
 | mutants, control logic | 14 of 20 | top 15, lane 20, dematcher 17 of 20 | same |
 | four-state reset simulation | no control output unknown after reset | passes; fails on an RTL copy without the run reset | `make reset-xcheck reset-xcheck-bad` |
-| scan chains | one per partition, four at the top | lane 1,350 flops, dematcher 4,114, top chain 2 990 and chain 3 145 of its own | `flow/scripts/scan_insert.tcl`, `scan_chains.txt` beside each database |
-| scan shift simulation | every chain, final netlist | lane (1,350 flops, final netlist after the second repair round) passes; dematcher and top only on the third pass's netlists (4,114 flops; four chains) | `make scan-shift-NAME`, `make scan-shift-bad` |
+| scan chains | one per partition, four at the top | lane 1,350 flops, dematcher 5,173 (regrouped), top chain 2 990 and chain 3 145 of its own | `flow/scripts/scan_insert.tcl`, `scan_chains.txt` beside each database |
+| scan shift simulation | every chain, final netlist | lane (1,350 flops) and dematcher (5,173 flops) pass on the sixth pass's final netlists; top (four chains, 2,700, 2,700, 6,076 and 145 flops) on the sixth pass's final netlists | `make scan-shift-NAME`, `make scan-shift-bad` |
 | lane setup slack after the tree (SS) | no worse than -50 ps | +72.0 ps | `make dm_lane-cts`, `runs/README.rst` |
 | lane hold slack after the tree (FF) | no worse than 0 | +8.4 ps (1,722 hold buffers, memories in the registers' window) | same |
-| lane slack, routed (sign-off) | 0 | setup +14.8 ps, hold +4.7 ps at FF; clock slew 41.9 ps at TT against 60; clock skew 81.3 ps; `SIGNOFF PASS` | `make signoff-verdict-dm_lane THREADS=4`, fifth pass, `runs/dm_lane/signoff.txt` |
+| lane slack, routed (sign-off) | 0 | setup +14.8 ps, hold +4.7 ps at FF; clock slew 41.9 ps at TT against 60; clock skew 81.3 ps; `SIGNOFF PASS` | `make signoff-verdict-dm_lane THREADS=4`, fifth pass, and again on the sixth pass's rebuild; `runs/dm_lane/signoff.txt` |
+| dematcher slack, routed (sign-off) | 0 | setup -97.2 ps (48 endpoints, func SS), hold -9.3 ps at FF (13 endpoints); clock slew 71.3 ps at TT on 18 pins; 83 pins over the slew limit at SS; the router's database, without the repair on it | `make dm_dematcher-final dm_dematcher-abstract`, `signoff run signoff/dm_dematcher.toml -j 8 --record`, sixth pass, `runs/dm_dematcher/signoff.txt` |
 | dematcher setup / hold after the tree | as above | -29.9 ps (one endpoint) / +1.4 ps (2,190 hold buffers), regrouped | `make dm_dematcher-cts`, `runs/dm_dematcher/regroup.rst` |
-| top setup slack, routed (SS) | no worse than -50 ps | third pass, flow: -57.0 ps (TNS -4,765.5 ps; `tx_pl_valid` into the unpacker), hold +4.3 ps; sign-off: -58.6 ps on 149 endpoints at func SS, removal from `rst_n` in shift mode -77.3 ps (6 endpoints), hold in shift at FF -11.1 ps (1 endpoint) | `make top-final`, `runs/dm_top/signoff.txt` |
-| flat clock insertion | at most 595 ps | third pass: 719.6 ps at SS (all clk sinks), 477.8 ps at FF | `make clock-skew`, `runs/flat_timing` |
-| top's own registers | within 40 ps | 39.5 ps at SS, 40.0 ps at FF (flat); flat skew over all clk sinks 282.6 ps at SS, 186.7 ps at FF against 100 | same |
-| global route overflow | 0 | top 0 (third pass), lane 0, dematcher 40 after 15 extra passes (regrouped; 408 in the third pass), cleared by the detailed route | `runs/dm_dematcher/regroup.rst` |
-| detailed route violations | 0 | lane 0 (and 0 after both repair rounds), top 0 (third pass), regrouped dematcher 0 after 16 passes (22,677 at pass 0, 699 at pass 3); the dematcher's first repair round's ECO route at 86 after pass 12 when the pass ended (`runs/dm_dematcher/eco.rst`) | `make dm_lane-final`, `make top-route`, `make dm_dematcher-final` |
-| static IR drop | partitions 2%, top 1% | lane 0.58% (fifth pass); dematcher VDD 0.42%, VSS 0.42% (third pass); top VDD 0.68%, VSS 18.3% (third pass, at the trunk tap `clk_tap_u_lane_xi`); fourth-pass trial 0.77% on the top's own cells, 1.77% with the partitions' power drawn at their centres (tool row, `runs/dm_top/ir_cause.rst`) | `signoff run signoff/NAME.toml`, `runs/NAME/signoff.txt` |
+| top setup slack, routed (SS) | no worse than -50 ps | sixth pass, on both partitions' final views: flow +42.0 ps; sign-off slack check alone: setup +42.0 ps, hold +5.0 ps, both modes; third pass's full sign-off: -58.6 ps | `make top-final THREADS=7`, `runs/dm_top/sixth_pass.txt`; `runs/dm_top/signoff.txt` |
+| flat clock insertion | at most 595 ps | 558.4 ps at SS (all clk sinks), 357.3 ps at FF, sixth pass (third pass 719.6 ps) | `make clock-skew`, `runs/flat_timing` |
+| top's own registers | within 40 ps | 48.1 ps at SS, 49.3 ps at FF (flat, sixth pass); flat skew over all clk sinks 118.7 ps at SS, 71.7 ps at FF against 100 | same |
+| global route overflow | 0 | top 0 (sixth pass), lane 0, dematcher 24 after 15 extra passes (sixth pass, with the repair at global route; 40 in the fifth), cleared by the detailed route | `make dm_dematcher-grt`, `runs/dm_dematcher/eco.rst` |
+| detailed route violations | 0 | lane 0 (and 0 after both repair rounds), top 0 (sixth pass), dematcher 0 after 15 passes (18,685 at pass 0, 952 at pass 3; sixth pass); the dematcher's repair round's ECO route 0 after 17 passes, not used (`runs/dm_dematcher/eco.rst`) | `make dm_lane-final`, `make dm_dematcher-final`, `make top-final` |
+| static IR drop | partitions 2%, top 1% | lane 0.58% (fifth pass); dematcher VDD 0.79%, VSS 0.62% (sixth pass); top VDD 0.68%, VSS 18.3% (third pass, at the trunk tap `clk_tap_u_lane_xi`); fourth-pass trial 0.77% on the top's own cells, 1.77% with the partitions' power drawn at their centres (tool row, `runs/dm_top/ir_cause.rst`) | `signoff run signoff/NAME.toml`, `runs/NAME/signoff.txt` |
 | outline | 2:1 | 429.84 x 214.92 um, 2.000 | `make top-floorplan-check` |
-| partition utilization | 46% | lane 46.8% (routed, sign-off); dematcher 47% placed, regrouped (1,020 more row flops) | sign-off placement; `make top-floorplan-check` |
+| partition utilization | 46% | lane 46.8% (routed, sign-off); dematcher 51.7% (routed, sign-off; 47% placed, with the 1,020 added row flops) | sign-off placement; `make top-floorplan-check` |
 | channels | at most 12 um | 11.664, 11.232, 10.8 um | `make top-floorplan-check` |
-| SLVT share | at most 35% | lane 23.4% (fourth pass); dematcher 24.9%, top 0.0% (routed, third pass) | `make vt-check` |
+| SLVT share | at most 35% | lane 23.7%, dematcher 23.5%, top 0.0% (routed, sixth pass) | `make vt-check` |
 | cells (first synthesis) | about 114,000 | 115,290 at LANE_PAIRS = 3 | `runs/cell_counts.rst` |
 
-Each failing check is a row in `signoff/pending`. The third pass's
+Each failing check is a row in `signoff/pending`. The sixth pass's
 sign-off run of the dematcher is kept in `runs/dm_dematcher/signoff.txt`,
-the fourth pass's trial sign-off of the top in `runs/dm_top/signoff.txt`,
-and the third pass's flat timing over the hierarchy, which missed setup by
-109.8 ps and hold by 57.0 ps at func SS, in `runs/flat_timing`.
+the sixth pass's partial sign-off of the top in `runs/dm_top/sixth_pass.txt`
+(the fourth pass's trial in `runs/dm_top/signoff.txt`), and the flat timing
+and flat clock figures in `runs/flat_timing`.
 
 ## Known weaknesses
 
-These are open after the fifth pass through the flow:
+These are open after the sixth pass through the flow:
 
-* The regrouped dematcher routes with no marker, but its repair on the
-  routed database had not finished when the pass ended, so it has no final
-  database, abstracts or sign-off run. The first round's repair took setup
-  from -360.4 ps to +0.1 ps and hold from -19.2 ps to +10.0 ps on its own
-  estimate, with 320 hold buffers and five repeaters on `scan_out`, whose
-  chain ends 395 um from its port. Its ECO route takes about 35 minutes a
-  pass, and its incremental global route about 50 minutes, because the
-  router takes the non-default rule off one clock net at a time and repeats
-  its extra passes after each (four nets, two of them spine taps).
+* The dematcher's repair on its routed database does not work yet. Its
+  first round on the router's wires took setup from -97.2 ps to +0.9 ps and
+  hold from -11.4 ps to +10.0 ps on its own estimate, but the incremental global route sent 285 of the 1,914
+  nets it touched round copy A's corner (guides up to 155 um beyond their
+  pins), and the new wires read setup -1,844 ps. The final database is
+  therefore the router's own, with setup -97.2 ps, hold -9.3 ps at FF,
+  clock slew 71.3 ps on 18 pins and 83 data pins over the slew limit.
+  Giving the global router the layers' whole capacity did not reduce the
+  detours (`runs/dm_dematcher/eco.rst`).
 * The dematcher's tree misses its budget: its register groups lie at 384 to
-  403 ps from its pin at SS against 325 +- 20 ps, and bringing its memories
-  into the registers' window cost 2,190 hold buffers on their inputs (1,245
-  in the third pass, on their outputs). Its utilization is 47% placed against
-  the 46% sizing, with the 1,020 added row flops.
+  403 ps from its pin at SS against 325 +- 20 ps. Gates on taps of their own
+  gained 15 ps in a trial (`runs/dm_dematcher/clock_tree.rst`). Its
+  utilization is 51.7% routed against the 46% sizing.
 * The scan chains are stitched by nearest neighbour from `scan_in`, so a
   chain can end far from `scan_out` (395 um in the dematcher). The repair's
   port repeaters mend the timing of such a net, but the stitch does not yet
@@ -111,22 +112,13 @@ These are open after the fifth pass through the flow:
   12.4 mV at the dematcher fall in 2.7 um of its own pin. The row is a tool
   row, and the dematcher's own IR check and the top's on its own cells
   stand in for it.
-* The top has not been rebuilt on the final views of this pass, because the
-  dematcher has none, so its third-pass figures stand (setup -58.6 ps, VSS
-  drop 18.3%, removal in shift -77.3 ps, and the macros check against the
-  partitions' LEF). Its fixes were tried on views regenerated from the third
-  pass's partitions, where the routed trial met setup (+22.0 ps in the
-  flow's final report) and hold (+4.2 ps) with no router marker; its
-  sign-off run did not finish in the pass (`runs/dm_top/closure.rst`).
-* With the lane's slow view (305.8 ps from its pin) and the trunk's 287 ps
-  after the tree, the lanes' registers land about 55 ps after the 540 ps
-  target, and the dematcher's tree (384 to 403 ps against 325 ps) puts its
-  registers later still. The trunk's wire and the partitions' own trees are
-  what is left to change (`runs/dm_top/clock_trunk.rst`).
-* Flat clock insertion and skew were last measured in the third pass
-  (719.6 ps and 282.6 ps at SS, `runs/flat_timing`). The budget is now in the
-  specification's floorplan section, and the top's registers are balanced to
-  the fixed target of 540 ps, but the flat figures await the rebuilt top.
+* The top was rebuilt on the final views, but only its timing,
+  electrical and placement checks were run at sign-off, and its clock
+  check fails on four pins (148.2 ps at TT). Its DRC, LVS and IR figures
+  are the fourth pass's.
+* Flat skew over all clk sinks is 118.7 ps at SS against 100, because each
+  partition spreads its own sinks by about 95 ps, and the top's registers
+  spread by 48 ps against 40 (`runs/flat_timing`).
 
 The bench kills 29 of 30 mutants over all modules and 15 of 20 in control
 logic (`signoff run signoff/dm_top.toml -j 2 --only
