@@ -84,6 +84,7 @@ dm_dematcher same                                   routed       -97.2     -1377
 dm_dematcher same, repair on the routed database    ECO route    -1844.0   -344484.3 -1.9        -        0       new nets sent round copy A's corner; not used
 dm_dematcher gates on taps of their own (trial)     clock tree   -26.9     -26.9     +1.9        -        -       groups 369 to 386 ps; scratch build
 dm_top       final views of both partitions         clock tree   +3.0      0         +9.5        -        -       dematcher 578 ps, lanes 593 to 594 ps
+dm_top       same                                   routed       +42.0     0         +5.0        0        0       partial sign-off; clock slew on 4 pins
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against
