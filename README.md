@@ -27,6 +27,7 @@ incremental global route sent the new nets round copy A's corner (setup
 -1,844 ps on the new wires), so the final database is the router's own
 (`runs/dm_dematcher/eco.rst`). Its tree still misses its budget (384 to
 403 ps against 325 +- 20 ps, `runs/dm_dematcher/clock_tree.rst`).
+
 The top was rebuilt on both partitions' final views. It routed with no
 marker, and a sign-off run of its timing, electrical and placement checks
 alone met setup (+42.0 ps) and hold (+5.0 ps) in both modes but found four
@@ -36,6 +37,7 @@ timing misses only on the dematcher's own paths, flat insertion is 558.4 ps
 at SS (limit 595, was 719.6), and flat skew is 118.7 ps at SS (limit 100, was
 282.6), set by each partition's own 95 ps spread (`runs/flat_timing`).
 B1 on this base, the hand-off build and release 1.0 were not run.
+
 Revision B1, the RX amplitude bus moved to the north edge, is a script on
 the routed base top (`make b1`, `eco/`). It was tried on the third pass's
 routed top only, where its amplitude ports met their budgets with 61 of the
@@ -62,7 +64,7 @@ figure that rests on them is an estimate. The runs are in
 | mutants, control logic | 14 of 20 | top 15, lane 20, dematcher 17 of 20 | same |
 | four-state reset simulation | no control output unknown after reset | passes; fails on an RTL copy without the run reset | `make reset-xcheck reset-xcheck-bad` |
 | scan chains | one per partition, four at the top | lane 1,350 flops, dematcher 5,173 (regrouped), top chain 2 990 and chain 3 145 of its own | `flow/scripts/scan_insert.tcl`, `scan_chains.txt` beside each database |
-| scan shift simulation | every chain, final netlist | lane (1,350 flops) and dematcher (5,173 flops) pass on the sixth pass's final netlists; top (four chains, 2,700, 2,700, 6,076 and 145 flops) on the sixth pass's final netlists | `make scan-shift-NAME`, `make scan-shift-bad` |
+| scan shift simulation | every chain, final netlist | lane (1,350 flops) and dematcher (5,173 flops) pass on the sixth pass's final netlists; top (four chains of 2,700, 2,700, 6,076 and 145 flops) passes too | `make scan-shift-NAME`, `make scan-shift-bad` |
 | lane setup slack after the tree (SS) | no worse than -50 ps | +72.0 ps | `make dm_lane-cts`, `runs/README.rst` |
 | lane hold slack after the tree (FF) | no worse than 0 | +8.4 ps (1,722 hold buffers, memories in the registers' window) | same |
 | lane slack, routed (sign-off) | 0 | setup +14.8 ps, hold +4.7 ps at FF; clock slew 41.9 ps at TT against 60; clock skew 81.3 ps; `SIGNOFF PASS` | `make signoff-verdict-dm_lane THREADS=4`, fifth pass, and again on the sixth pass's rebuild; `runs/dm_lane/signoff.txt` |
