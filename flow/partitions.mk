@@ -4,11 +4,10 @@ PARTITIONS := dm_lane dm_dematcher
 FLOW_HOME ?= /opt/orfs/flow
 PARTITION_THREADS ?= 4
 # partitions whose final stage starts from the repair on the routed database
-# The dematcher's repair round routes its new nets through an incremental
-# global route that sends them round copy A's corner (setup -1,844 ps on the
-# new wires, runs/dm_dematcher/eco.rst), so its final stage takes the
-# router's own database until that is mended.
-PARTITION_ECO ?= dm_lane
+# The dematcher's repair rounds route their changed nets with a full global
+# route (flow/dm_dematcher/global_route.tcl), since the incremental one sent
+# them round copy A's corner in the sixth pass (runs/dm_dematcher/eco.rst).
+PARTITION_ECO ?= dm_lane dm_dematcher
 
 include flow/partition_cells.mk
 

@@ -54,6 +54,85 @@ proc group_arrivals {} {
   return $means
 }
 
+# leaf sinks far from their leaf buffer
+# The tree builder's clustering left four u_registers flops at x = 35 um on
+# a leaf whose buffer stands at x = 143 um (clknet_leaf_5 of the middle
+# register group, sixth pass), and sign-off read 148.2 ps of clock slew at
+# TT on them (at most 60). A register clock pin more than LEAF_REACH_UM
+# (40 um unless set) from the buffer that drives it moves to the nearest
+# leaf buffer of the same register group, whose arrival the tree has
+# balanced with its own. Sinks behind a clock gate stay where they are.
+proc leaf_register_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  expr {[[$iterm getMTerm] getName] eq "CLK" && ([string match SDFH* [$master getName]] || [string match DFF* [$master getName]])}
+}
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set leaf_reach [ord::microns_to_dbu [expr {[info exists ::env(LEAF_REACH_UM)] ? $::env(LEAF_REACH_UM) : 40}]]
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [leaf_driver $net]
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+    continue
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[leaf_register_pin $iterm]} {
+      incr registers
+    }
+  }
+  set group [register_group $net]
+  if {$registers > 0 && $group ne ""} {
+    dict lappend leaves $group [list $driver $net]
+  }
+}
+set moved_sinks 0
+dict for {group members} $leaves {
+  foreach member $members {
+    lassign $member driver net
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![leaf_register_pin $iterm]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$reach <= $leaf_reach} {
+        continue
+      }
+      set best_net $net
+      set best $reach
+      foreach other $members {
+        lassign $other other_driver other_net
+        lassign [$other_driver getLocation] other_x other_y
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$distance < $best} {
+          set best $distance
+          set best_net $other_net
+        }
+      }
+      if {$best_net ne $net} {
+        $iterm disconnect
+        $iterm connect $best_net
+        incr moved_sinks
+        puts [format "leaf sinks: [[$iterm getInst] getName] moved from [$net getName] (%.1f um) to [$best_net getName] (%.1f um)" \
+          [ord::dbu_to_microns $reach] [ord::dbu_to_microns $best]]
+      }
+    }
+  }
+}
+puts "leaf sinks: $moved_sinks register clock pins moved to a nearer leaf"
+estimate_parasitics -placement
+
 # trunk insertion to each partition pin, with the partition's own
 # insertion (PARTITION_INSERTION_PS, MASTER=PS pairs) for the report
 set insertion [dict create]
