@@ -4,10 +4,12 @@ PARTITIONS := dm_lane dm_dematcher
 FLOW_HOME ?= /opt/orfs/flow
 PARTITION_THREADS ?= 4
 # partitions whose final stage starts from the repair on the routed database
-# The dematcher's repair rounds route their changed nets with a full global
-# route (flow/dm_dematcher/global_route.tcl), since the incremental one sent
-# them round copy A's corner in the sixth pass (runs/dm_dematcher/eco.rst).
-PARTITION_ECO ?= dm_lane dm_dematcher
+# In the dematcher the touched nets of a round find their channels full of
+# the untouched nets' wires and go round them, with an incremental or a
+# plain global route (setup -1,844 and -315.1 ps on the new wires,
+# runs/dm_dematcher/eco.rst). Its repair is made at global route instead,
+# and its final stage takes the router's own database.
+PARTITION_ECO ?= dm_lane
 
 include flow/partition_cells.mk
 

@@ -175,14 +175,13 @@ if {[info level] >= 1 && [lindex [info level 1] 0] eq "global_route_helper"} {
   check_placement -verbose
   grt::clear_route_guides
 } elseif {[info commands ::partition_eco_global_route] eq ""} {
-  # ECO sessions: the repair's new and changed nets are routed by a full
-  # global route of the partition rather than an incremental one. In the
-  # sixth pass the incremental route sent 285 of 1,914 touched nets round
-  # copy A's corner (guides up to 155.6 um beyond their pins, setup
-  # -1,844 ps on the new wires), with the layer adjustments set or all at
-  # 0 (runs/dm_dematcher/eco.rst). A full route shares the capacity among
-  # all nets as the flow's route stage does. The wires of untouched nets
-  # stay; the detailed router draws those of the touched nets.
+  # ECO sessions: the repair's new and changed nets are routed by a plain
+  # global route rather than an incremental one. The incremental route sent
+  # 285 of 1,914 touched nets round copy A's corner in the sixth pass. The
+  # plain one routes only the nets without wires, with the untouched wires
+  # as obstacles, and still left 168 detours (setup -315.1 ps on the new
+  # wires, runs/dm_dematcher/eco.rst), so the dematcher is out of
+  # PARTITION_ECO and this serves trials only.
   rename ::partition_global_route ::partition_eco_global_route
   proc ::partition_global_route { args } {
     if {"-start_incremental" in $args} {

@@ -189,3 +189,80 @@ that corner: either the repair at global route takes the margin that the
 extracted wires later need (hold and slew), or the repair on the routed
 database routes the design again from a fresh global route. Neither was
 run in this pass.
+
+Seventh pass: a second repair at global route, and a full global route in the repair round
+------------------------------------------------------------------------------------------
+
+In the sixth pass the clock repair came last in the global-route stage and
+took setup from +0.2 to -74.2 ps on the route that was kept, and the
+extracted wires then read -97.2 ps. The stage now routes the netlist a
+second time after the clock repair and repairs slew, setup and hold again
+on those wires, with margins for what extraction adds (20% on slew and
+capacitance, 30 ps of setup, 20 ps of hold). The clock repair itself aims
+at 50 ps at SS rather than 62, since the routed wires read 71.3 ps at TT on
+18 pins, and a split copy on the clock port goes beside the buffer it
+copies. ``make dm_dematcher-final PARTITION_THREADS=8``:
+
+=================================== ========== ========== =========
+step                                setup ps   hold ps    overflow
+=================================== ========== ========== =========
+first route, before repair          -403.0     -28.2      42
+after the data repair               +0.2       +10.0      -
+second route, after the clock       -105.2     -7.6       31
+repair
+after the second repair             +31.1      +15.5      -
+the route that is kept              -          -          58
+=================================== ========== ========== =========
+
+The clock repair split seven nets, the spine's root among them, and
+upsized 44 drivers in three passes, and left the worst clock sink at
+84.4 ps at SS on its own estimate. The second repair put in 161 buffers on
+93 slew misses, resized 42 cells (30 of them to a faster threshold
+voltage) and put in 107 hold buffers. It did not reach its 20 ps hold
+margin everywhere (RSZ-0064), but hold ended at +15.5 ps.
+
+The repair round on the routed database, tried on the sixth pass's router
+database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dematcher's repair rounds now call a full global route where they used
+the incremental one. It was tried in a scratch build on a copy of the sixth
+pass's router database (fill taken out first), with the first round
+unchanged: 110 hold buffers, 78 buffers for slew and capacitance, 38 cells
+resized, 1,932 nets touched and 1,742 wires taken up. The route ended with
+no marker in 10 passes (15,818 at pass 0, 1,794 at pass 2, 307 at pass 3,
+13 at passes 7 and 8) on 5 threads. But the new wires read worse than the
+router's:
+
+=============================== ========== ========== =============
+database                        setup ps   hold ps    setup TNS ps
+=============================== ========== ========== =============
+router's, before the round      -97.2      -11.4      -1,377.3
+after the round                 -315.1     -2.7       -9,355.5
+=============================== ========== ========== =============
+
+A global route in a session that holds the routed wires routes only the
+nets without wires. Its report showed a demand of 113,569 against the
+partition's 2.64 million, 78,019 um of wire and 165 overflows, so the
+untouched wires are obstacles to it and the touched nets in ``u_table`` and
+along the row registers still went round them: 168 nets have guides
+reaching 20 um or more beyond their pins (the incremental route gave 285).
+The worst path now runs through ``u_table/net6440``, a repair buffer's
+net from x = 186 to 292 um with 41.1 fF of wire, into the table's read
+data:
+
+::
+
+     6   44.2   24.3   31.4  920.4 v u_table/place6441/Y (BUFx6f_ASAP7_75t_L)
+     1    0.7   29.9  270.8 1191.2 v u_table/_1597_/Y (AO32x1_ASAP7_75t_L)
+     ...
+                34.6    0.1 1630.7 v u_table/tbl_rdata[22]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+                            -315.1   slack (VIOLATED)
+
+So neither form of the round suits this partition, where the channels that
+the touched nets need are full of the untouched nets' wires. What is left
+is a round that takes up every signal wire after the repair and routes the
+whole netlist again, which costs a full detailed route (about 1.5 hours),
+or a repair at global route with enough margin that the routed database
+needs no round. This pass takes the second way, and the dematcher's final
+database is again the router's own (``PARTITION_ECO=dm_lane``).

@@ -45,3 +45,19 @@ strap placed over the block's centre, or a denser M7 pitch, would lower the
 figure without any gain in the silicon, so neither was made. The own checks
 that stand in are the dematcher's own IR check, which draws its cells'
 current where the cells are, and the top's IR check on its own cells.
+
+Tried again in the seventh pass
+-------------------------------
+
+The check was run again, alone, on the sixth pass's routed top with the
+sixth pass's dematcher views (``signoff run signoff/dm_top.toml --only ir
+-D dematcher_views=...``, 152 s). It reads the same picture, with the
+worst node again at the dematcher's centre column:
+
+::
+
+  fail drop/VDD: 2.0206 % (at most 1), 14.1 mV at u_dematcher (215.136, 32.204)
+  fail drop/VSS: 1.9246 % (at most 1), 13.5 mV at u_dematcher (215.136, 31.82)
+
+The row stays open with its ``tool:`` reason, and no strap was added over
+the centre for the reason given above.
