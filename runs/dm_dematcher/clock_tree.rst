@@ -142,3 +142,194 @@ the spine would need one stage less before the groups could reach 325 ps.
 The trial was not carried into the route, and the committed tree stays as
 it was. Its figures come from the scratch build's clock-tree log, with
 placement parasitics.
+
+Third trial: gate taps beside their gates, leaf buffers below them, and a line without repeaters (seventh pass)
+---------------------------------------------------------------------------------------------------------------
+We built the dematcher's tree again on the committed placement
+(``3_place.odb``), in a scratch build with the committed flow except for
+the spine script, and stopped after the clock tree stage. The
+specification puts the register groups at 325 +- 20 ps from the clock pin
+at SS. The committed tree puts them at 384 to 403 ps, and the second trial
+(gates on taps of their own) at 369 to 386 ps. All figures below are late
+arrivals at SS with placement parasitics (clock wires on M5), as
+``clock_balance.tcl`` and the abstract's insertion figure take them. Hold
+slack is the worse of SS and FF.
+
+What changed in the spine
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The breakdown in ``clock_tree.rst`` shows that the gated groups set the
+levelling target, and that their time goes mostly between the line and the
+gate and below the gate. We first measured the hand-built part of each
+candidate before the tree builder (spine, taps, gates and their buffers are
+complete at that point), then ran the stage twice.
+
+* Gate taps. The free flops of each eighth keep their tap, with the tree
+  builder below it. The 117 gates of up to 64 flops leave those taps. The
+  gates of one register, or the engines, share a BUFx16f at their centroid,
+  fed from the level-2 buffer of their quarter, and a group that spreads
+  more than 20 um along the strip is split there. That gives 16 taps of 1
+  to 12 gates with output slews of 12 to 35 ps, where the second trial
+  hung 40 gates on one 61 fF net.
+* The drain on the root. The drain's gate (700 flops) keeps the tree
+  builder below it, which took 121 ps in the committed tree. From a
+  level-2 tap it would reach about 350 ps and set the target for all 156
+  groups. Its tap hangs on the root's net instead, so it comes early and
+  the levelling delays it (five BUFx4f).
+* Below the gates. An ICGx1 drives about 1 ps per um of wire. With one
+  buffer at each gate's flop centroid, the gate stage took 41 to 100 ps.
+  With the buffer beside the gate it took 33 to 39 ps. In the first run
+  that buffer drove all of the gate's flops. In the second run it drives
+  BUFx12f leaf buffers at the centres of flop clusters of at most 20 flops
+  within 30 um of width plus height (357 leaves).
+* One stage less on the line. The root now drives both 100 um legs to
+  level 1 without the repeaters. With the same taps, level 1's output came
+  at 102.5 ps against 111.0 ps with the repeaters. A BUFx24 root gave
+  103.7 ps, so the BUFx16f stays. Moving the line to upper layers was not
+  tried, because the tree builder and the levelling estimate every clock
+  wire on M5.
+
+Command
+~~~~~~~
+
+::
+
+  make -C /opt/orfs/flow --no-print-directory \
+    DESIGN_CONFIG=flow/dm_dematcher/config.mk \
+    WORK_HOME=build/dem_tree_trial3 NUM_CORES=3 SKIP_INCREMENTAL_REPAIR=1 \
+    "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*" \
+    PRE_GLOBAL_ROUTE_TCL=flow/dm_dematcher/global_route.tcl \
+    PRE_CTS_TCL=runs/dm_dematcher/trials/clock_tree_gate_taps.tcl \
+    MACRO_CLOCK_WINDOW_PS=20 CTS_SNAPSHOTS=1 cts
+
+The second run used ``do-cts`` in place of ``cts`` to rebuild over the
+first. ``CTS_SNAPSHOTS=1`` keeps the database between the tree builder and our
+post-tree steps, from which the means before levelling were taken with
+``clock_group_means``. Each run took about 4 minutes on 3 threads. The
+build is ``build/dem_tree_trial3``. The script of the second run is
+``clock_tree_trial3.tcl`` there (its diff against the committed one is
+``tree_trial3.diff``), and the first run's is
+``analysis/clock_tree_trial3_run1.tcl``.
+
+Results
+~~~~~~~
+
+From the second run's log::
+
+  clock spine: 30 buffers, 6 free taps, 17 gate taps
+  clock spine: 117 gates through a buffer and 357 leaf buffers, 1 gated clock nets left to the tree builder
+  clock balance: 349 buffers in 6 rounds, 156 groups, means 324 to 343 ps
+  macro clock: u_drain/u_buffer1/u_regfile/rclk at 360 ps, registers' mean 335 ps
+  [INFO RSZ-0032] Inserted 2388 hold buffers.
+  worst slack max -0.3
+  worst slack min 6.9
+
+================================ ============ ============ ============ ============
+figure                           committed    second trial run 1        run 2
+================================ ============ ============ ============ ============
+group means before levelling     not logged   113 of 156   226 to 334   226 to 334
+                                              330 to 380
+group means on the balance line  384 to 403   369 to 386   324 to 343   324 to 343
+group means at the stage's end   373 to 403   -            304 to 343   311 to 343
+memory clock pins                390 to 413   -            328 to 355   335 to 360
+registers' mean                  394          -            333          335
+levelling buffers                410          490          437          349
+memory delay buffers             49           -            29           31
+hold buffers                     2,190        2,346        1,589        2,388
+setup WNS (ps)                   -29.9        -            +3.1         -0.3
+hold WNS (ps)                    +1.4         -            +5.9         +6.9
+nets with clock slew over 62 ps  2            -            46           2
+                                                           (up to 165)  (66, 88)
+================================ ============ ============ ============ ============
+
+The balance line and the memory pins are the flow's own log lines. The
+means at the stage's end were estimated again on the final database, after
+the memory delay buffers, hold repair and legalization.
+
+Before levelling, by kind of group (second run):
+
+========== ====== ================ =========
+groups     count  means (ps)       average
+========== ====== ================ =========
+free       38     225.6 to 309.6   269.7
+engines    48     273.7 to 314.2   300.4
+row fields 68     283.7 to 334.3   306.4
+drain      1      247.7            247.7
+table      1      285.0            285.0
+========== ====== ================ =========
+
+More than half of the groups (86 of 156) lie between 300 and 320 ps. The
+target is set by the second row register of copy B, whose upper field gates
+sit west of their flops (``u_rows_b/u_second/g_field[15]``, 334.3 ps). The
+free groups behind the tree builder are the earliest, and 112 of the 349
+levelling buffers go behind their leaves.
+
+Clock paths after the stage (second run, ps from the clock edge):
+
+=================================== ============ ============== ==============
+stage                               free group   gated group    gated group
+                                    (tap 0)      (levelled)     (the target)
+=================================== ============ ============== ==============
+pin to level 2 (root, 2 levels)     146.6        146.6          148.6
+tap                                 39.0         42.2           60.1
+tree builder's levels               103.8        -              -
+levelling buffers                   34.2 (1)     59.1 (3)       -
+clock gate                          -            32.8           40.3
+gate and leaf buffer                -            57.8           77.8
+wire to the flop                    20.6         2.4            1.1
+register clock pin                  344.2        340.9          327.9
+=================================== ============ ============== ==============
+
+The free group is ``u_drain/blk_data[2]`` behind ``clock_balance_0_70``, the
+levelled gated group ``u_rows_a/u_first/g_field[3]`` and the target
+``u_rows_b/u_second/g_field[15]``. The target's flops lie 23 to 46 um east
+of its gate, and its leaf stage takes 46.9 ps against 27.9 ps for a leaf
+among its gate's flops.
+
+Function was checked on the database structurally. All 5,173 flops have a
+clock arrival, all 118 gates still take their clock from ``clk`` through
+buffers, and every gate has exactly the flops behind it that it had in
+``3_place.odb`` (4,772 in all).
+
+What failed or was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The groups meet the budget at the flow's balance line in both runs, with
+324 to 343 ps against 305 to 345 ps. The first run's tree is not usable.
+Its single buffer below each gate left 44 of the 117 gate nets with clock
+slews of 63 to 165 ps at SS, where sign-off allows 60 ps at typical. The
+second run fixes the slews but needs 2,388 hold buffers, 9% more than the
+committed tree and 50% more than the first run. Most likely the leaf
+level, which the flops of one gate no longer share, puts more of each hold
+path under the 5% derates, but we did not break the hold endpoints down. A
+mixed rule, with one level where the flops lie within reach of the gate's
+buffer and two where they do not, was not run, because the trial was held
+to two runs of the stage.
+
+After the levelling the flow puts delay buffers in front of the memories.
+Each memory clock pin (25 fF) leaves the net it joined, and the groups
+levelled on those six nets come up to 20 ps earlier. In the first run one
+free group ended at 304.2 ps, just outside the budget. In the second the
+earliest group ends at 311.4 ps. The committed tree shows the same effect
+(373 ps against 384 ps on the balance line). The memory levelling counts
+18 ps per BUFx4f, but in front of a 25 fF pin a BUFx4f takes more. That
+left four memory clock pins at 346 to 360 ps in the second run, above the
+window, as in the committed tree (413 ps against 403 ps). Both causes sit
+in the post-tree steps, which this trial did not change.
+
+The setup WNS of -0.3 ps is at ``u_table/tbl_rdata[14]``, after hold
+repair. Setup repair had reached +0.2 ps. Two levelling buffers behind
+free leaves of tap 0 drive 12 and 18 flops at 66 and 88 ps of slew, as in
+the committed tree.
+
+Not checked: global and detailed route, extraction and any sign-off
+check, the FF window, the shift mode, congestion from the 474 added gate
+and leaf buffers, and equivalence beyond the structural check above. The
+top's tap for the dematcher assumes the committed 384 to 403 ps and would
+have to be retuned for this tree. No committed file was changed.
+
+The third trial is the first tree to reach the budget, and it is the one
+to build the next route on. It was not carried into this pass's route,
+which had started from the committed tree before the trial ran; adopting
+it means a new tree, global route and detailed route of the dematcher, and
+a top balanced again to the dematcher's new insertion.
