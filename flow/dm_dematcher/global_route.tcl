@@ -119,13 +119,8 @@ if {[info level] >= 1 && [lindex [info level 1] 0] eq "global_route_helper"} {
       lappend held_nets [$net getName]
     }
   }
-  # The sixth pass repaired the clock to 62 ps at SS here and read 71.3 ps
-  # at TT on 18 leaf pins of the routed wires, so this repair keeps a
-  # margin. A split copy whose input is the clock port goes beside the
-  # buffer it copies, or the port drives the copy's wire.
-  set clock_limit [expr {[info exists ::env(CLOCK_SLEW_ROUTE_PS)] ? $::env(CLOCK_SLEW_ROUTE_PS) : 50}]
+  set clock_limit [expr {[info exists ::env(CLOCK_SLEW_REPAIR_PS)] ? $::env(CLOCK_SLEW_REPAIR_PS) : 62}]
   clock_slew_repair $clock_limit [lsearch -all -inline -not $::env(DONT_USE_CELLS) ICG*]
-  clock_slew_port_splits
   foreach name $held_insts {
     [[ord::get_db_block] findInst $name] setDoNotTouch 1
   }
@@ -136,63 +131,5 @@ if {[info level] >= 1 && [lindex [info level 1] 0] eq "global_route_helper"} {
   global_connect
   detailed_placement
   check_placement -verbose
-
-  # Setup and hold again, on a second global route of the netlist with the
-  # clock repaired. In the sixth pass the clock repair came last and took
-  # setup from +0.2 to -74.2 ps on the kept route, and the extracted wires
-  # then read -97.2 ps at SS and -11.4 ps of hold at FF, with 83 pins over
-  # the slew limit. This repair keeps margins for what extraction adds:
-  # 20% on slew and capacitance, 30 ps of setup and 20 ps of hold.
   grt::clear_route_guides
-  puts "route repair: second global route, after the clock repair"
-  ::partition_global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-  estimate_parasitics -global_routing
-  puts "route repair: before the second repair"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
-  set saved_margins [list $::env(HOLD_SLACK_MARGIN) \
-    [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : ""}]]
-  set ::env(SETUP_SLACK_MARGIN) 30
-  set ::env(HOLD_SLACK_MARGIN) 20
-  repair_timing_helper -setup
-  if {[catch {repair_timing_helper -hold} message]} {
-    puts "route repair: second hold repair stopped: $message"
-  }
-  set ::env(HOLD_SLACK_MARGIN) [lindex $saved_margins 0]
-  if {[lindex $saved_margins 1] eq ""} {
-    unset ::env(SETUP_SLACK_MARGIN)
-  } else {
-    set ::env(SETUP_SLACK_MARGIN) [lindex $saved_margins 1]
-  }
-  puts "route repair: after the second repair"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  global_connect
-  detailed_placement
-  check_placement -verbose
-  grt::clear_route_guides
-} elseif {[info commands ::partition_eco_global_route] eq ""} {
-  # ECO sessions: the repair's new and changed nets are routed by a plain
-  # global route rather than an incremental one. The incremental route sent
-  # 285 of 1,914 touched nets round copy A's corner in the sixth pass. The
-  # plain one routes only the nets without wires, with the untouched wires
-  # as obstacles, and still left 168 detours (setup -315.1 ps on the new
-  # wires, runs/dm_dematcher/eco.rst), so the dematcher is out of
-  # PARTITION_ECO and this serves trials only.
-  rename ::partition_global_route ::partition_eco_global_route
-  proc ::partition_global_route { args } {
-    if {"-start_incremental" in $args} {
-      puts "eco global route: full route after the repair, no incremental start"
-      return
-    }
-    if {"-end_incremental" in $args} {
-      puts "eco global route: full global route of the repaired partition"
-      ::partition_eco_global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-      return
-    }
-    ::partition_eco_global_route {*}$args
-  }
 }

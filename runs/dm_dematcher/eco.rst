@@ -195,9 +195,9 @@ Seventh pass: a second repair at global route, and a full global route in the re
 
 In the sixth pass the clock repair came last in the global-route stage and
 took setup from +0.2 to -74.2 ps on the route that was kept, and the
-extracted wires then read -97.2 ps. The stage now routes the netlist a
-second time after the clock repair and repairs slew, setup and hold again
-on those wires, with margins for what extraction adds (20% on slew and
+extracted wires then read -97.2 ps. The seventh pass tried a stage that
+routes the netlist a second time after the clock repair and repairs slew,
+setup and hold again on those wires, with margins for what extraction adds (20% on slew and
 capacitance, 30 ps of setup, 20 ps of hold). The clock repair itself aims
 at 50 ps at SS rather than 62, since the routed wires read 71.3 ps at TT on
 18 pins, and a split copy on the clock port goes beside the buffer it
@@ -225,8 +225,8 @@ The repair round on the routed database, tried on the sixth pass's router
 database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The dematcher's repair rounds now call a full global route where they used
-the incremental one. It was tried in a scratch build on a copy of the sixth
+A repair round that calls a plain global route where the flow's used the
+incremental one was tried in a scratch build on a copy of the sixth
 pass's router database (fill taken out first), with the first round
 unchanged: 110 hold buffers, 78 buffers for slew and capacitance, 38 cells
 resized, 1,932 nets touched and 1,742 wires taken up. The route ended with
@@ -264,5 +264,33 @@ the touched nets need are full of the untouched nets' wires. What is left
 is a round that takes up every signal wire after the repair and routes the
 whole netlist again, which costs a full detailed route (about 1.5 hours),
 or a repair at global route with enough margin that the routed database
-needs no round. This pass takes the second way, and the dematcher's final
-database is again the router's own (``PARTITION_ECO=dm_lane``).
+needs no round.
+
+The route of the second repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route of the stage above ran on 8 threads, beside the trial,
+and did not converge in the time the pass had:
+
+======= ======= ======= ======= ======= ======= ======= ======= =======
+pass    0       1       2       3       4       6       8       12      14
+======= ======= ======= ======= ======= ======= ======= ======= =======
+markers 25,603  7,445   7,160   2,190   1,339   892     570     337     335
+======= ======= ======= ======= ======= ======= ======= ======= =======
+
+Pass 14 ended at 275 and pass 15 was at 265 when the route was stopped,
+after 3 hours 4 minutes, at 8 to 10 minutes a pass. The sixth pass's route
+of the same placement had 952 markers at pass 3 and none after pass 14.
+The second repair's 161 slew buffers and 107 hold buffers went in where the
+route was already full: the kept global route had 58 overflows against 24,
+19 of them in copy A's corner (x = 40 to 60 um, y = 0 to 20 um) and 30 in
+the middle of the north edge beside the spine's root (x = 220 to 240 um,
+y = 40 to 60 um). The markers at pass 12 were spread over M2 to M5
+(eolKeepOut 147, shorts 80, spacing 45, cut spacing 32, end of line 33).
+
+The stage was put back as it was in the sixth pass, so that the committed
+flow rebuilds the dematcher that was signed off, and the dematcher's final
+database is again the sixth pass's router database
+(``PARTITION_ECO=dm_lane``). The next route of the dematcher starts from
+the third tree trial (``clock_tree.rst``), which changes every clock net,
+and its repair at global route has to leave room in those two places.
