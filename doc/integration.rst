@@ -13,11 +13,12 @@ outline and its clock trees are the base's.
 
 The lane is signed off, and the dematcher and the top are not. Every figure below names the run
 that made it. In the sixth pass the dematcher was signed off as far as its
-open classes (setup, hold, slew and clock slew, ``runs/dm_dematcher/signoff.txt``),
-and the top was rebuilt on both partitions' final views, with only its
-timing, electrical and placement checks run at sign-off
-(``runs/dm_top/sixth_pass.txt``). Where a figure comes from an older run,
-the section says so. Timing is at SS for setup and at FF for hold, with 5% derates
+open classes (setup, hold, slew and clock slew, ``runs/dm_dematcher/signoff.txt``).
+In the seventh pass the top was clocked and routed again on both
+partitions' final views, and its full sign-off run is open only on IR (a
+tool row) and on the dematcher's own verdict (``runs/dm_top/seventh_pass.txt``).
+B1 ran on that top (``runs/dm_top_b1/seventh_pass.rst``). Where a figure
+comes from an older run, the section says so. Timing is at SS for setup and at FF for hold, with 5% derates
 and 30 ps (setup) and 8 ps (hold) of uncertainty.
 
 Hand-off views
@@ -134,8 +135,9 @@ shapes each for VDD and VSS in the top's trial sign-off run).
 In B1, ``eco/b1.tcl`` moves the RX amplitude pins to the top of the east
 channel at the north edge (y = 214.92 um), on M5, 0.024 x 0.3 um and three
 tracks apart, in the widest gap between the channel's M5 supply straps.
-Every pin gets a ``BUFx6f`` 2 um below it. On the third pass's routed top
-(``runs/dm_top_b1/trial.rst``) they landed here:
+Every pin gets a ``BUFx6f`` 2 um below it. On the seventh pass's routed top
+(``runs/dm_top_b1/seventh_pass.rst``) they landed here, as they did on the
+third pass's:
 
 ================== ===== ==============================================
 port               layer x, um
@@ -146,8 +148,7 @@ port               layer x, um
 ================== ===== ==============================================
 
 The script picks the gap from the straps of the database it runs on, so on
-the final base the pins can move within the east channel. No B1 run on the
-final base exists yet.
+another base the pins can move within the east channel.
 
 Interface budgets
 -----------------
@@ -193,8 +194,9 @@ shift mode every port with a delay gets 40% of the 10 ns shift period.
      - same
 
 The sign-off runs give the worst slack over all endpoints, which include
-every port path, but no slack per interface. Per-bus figures exist only for
-B1's amplitude buses.
+every port path, but no slack per interface. Per-bus figures exist for the
+amplitude buses under B1's budgets, on the base and on B1
+(``make b1-ports``).
 
 .. list-table::
    :header-rows: 1
@@ -204,23 +206,20 @@ B1's amplitude buses.
      - result
      - run
    * - base
-     - Setup +22.0 ps (func SS) and hold +4.2 ps (func FF) over all
-       endpoints, so every budget above was met in both modes. The final
-       run's figure is not yet in.
-     - fourth-pass trial of the top on the partitions' final views, with the
-       third pass's dematcher (``runs/dm_top/signoff.txt``,
-       ``runs/dm_top/closure.rst``)
-   * - base
-     - Setup -58.6 ps on ``tx_pl_valid`` into the unpacker (west payload,
-       since registered at the pins), removal -77.3 ps from ``rst_n`` and
-       hold -11.1 ps in shift (since held at 1 in shift)
-     - third-pass sign-off of the top (``runs/dm_top/closure.rst``)
+     - Setup +36.3 ps (func SS) and hold +9.1 ps (FF) over all endpoints
+       in both modes, so every budget above was met.
+     - seventh-pass sign-off of the top (``signoff run signoff/dm_top.toml
+       -j 7 --record``, ``runs/dm_top/seventh_pass.txt``)
+   * - base, under B1's amplitude budgets
+     - RX setup +179.2 ps (SS), hold +10.1 ps (FF); TX setup +180.3 ps,
+       hold +69.1 ps
+     - ``make b1-ports`` on the seventh pass's top
    * - B1
-     - Setup +15.8 ps (SS) and hold +57.1 ps (FF) on the RX amplitudes,
-       setup +19.1 ps and hold +53.9 ps on the TX amplitudes. Elsewhere the
-       base's third-pass miss remains (setup -60.0 ps on ``tx_pl_valid``).
-     - B1 trial on the third pass's routed top, ``make b1-ports``
-       (``runs/dm_top_b1/trial.rst``)
+     - RX setup +107.2 ps (SS), hold +49.4 ps (FF); TX setup +179.9 ps,
+       hold +70.4 ps; over all endpoints as in its sign-off run
+     - ``make b1 b1-ports`` and ``signoff run signoff/dm_top_b1.toml -j 4
+       --record`` on the seventh pass's top
+       (``runs/dm_top_b1/seventh_pass.rst``)
 
 Inside the block each lane's ports have half of the clk period on each side,
 and the dematcher's RX sample inputs a quarter and its other ports a half.

@@ -85,6 +85,13 @@ dm_dematcher same, repair on the routed database    ECO route    -1844.0   -3444
 dm_dematcher gates on taps of their own (trial)     clock tree   -26.9     -26.9     +1.9        -        -       groups 369 to 386 ps; scratch build
 dm_top       final views of both partitions         clock tree   +3.0      0         +9.5        -        -       dematcher 578 ps, lanes 593 to 594 ps
 dm_top       same                                   routed       +42.0     0         +5.0        0        0       partial sign-off; clock slew on 4 pins
+dm_dematcher second repair, after the clock repair  global route +31.1     0         +15.5       58       -       estimate; 161 slew, 107 hold buffers
+dm_dematcher same                                   routed       -         -         -           -        275     stalled from pass 11; stopped, taken out
+dm_dematcher round with a plain route (trial)       ECO route    -315.1    -9355.5   -2.7        165      0       168 nets detoured; sixth pass database
+dm_dematcher third tree trial, gate taps            clock tree   -0.3      -         +6.9        -        -       groups 324 to 343 ps; scratch build
+dm_top       far leaf sinks to a nearer leaf        clock tree   +3.0      0         +9.5        -        -       15 register clock pins moved
+dm_top       same                                   routed       +36.3     0         +9.1        0        0       sign-off OPEN on ir (tool), levels
+dm_top_b1    B1 on the seventh pass's top           routed       +36.3     0         +9.1        -        0       33 top cells changed (0.38%)
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against

@@ -11,40 +11,52 @@ what is seen at its ports and registers in `doc/interface.rst`.
 
 ![Top level, placed](runs/dm_top/placement.png)
 
-The lane is signed off (`SIGNOFF PASS`, `runs/dm_lane/signoff.txt`); the
-dematcher and the top are not. In the sixth pass every level was rebuilt
-from the committed files on a new machine, and the lane gave the same
-figures and `SIGNOFF PASS` again. The dematcher, redesigned in the fourth
-pass after its engine channel proved unroutable
-(`runs/dm_dematcher/route_cause.rst`), now repairs slew, setup, hold and
-clock slew on the wires of a first global route before the route that the
-detailed router follows, and routed with no marker in 15 router passes. Its
-sign-off run passes every class but three: setup (-97.2 ps on 48
-endpoints), hold at FF (-9.3 ps on 13 endpoints), slew on 83 pins and clock
-slew on 18 pins (`runs/dm_dematcher/signoff.txt`). Those are what the
-repair on the routed database mends on the lane, but on the dematcher its
-incremental global route sent the new nets round copy A's corner (setup
--1,844 ps on the new wires), so the final database is the router's own
-(`runs/dm_dematcher/eco.rst`). Its tree still misses its budget (384 to
-403 ps against 325 +- 20 ps, `runs/dm_dematcher/clock_tree.rst`).
+The lane is signed off (`SIGNOFF PASS`, `runs/dm_lane/signoff.txt`), and
+its release run (`signoff run signoff/dm_lane.toml --release`) passed in the
+seventh pass. The dematcher and the top are not signed off.
 
-The top was rebuilt on both partitions' final views. It routed with no
-marker, and a sign-off run of its timing, electrical and placement checks
-alone met setup (+42.0 ps) and hold (+5.0 ps) in both modes but found four
-clock pins over the slew limit (148.2 ps at TT, `runs/dm_top/sixth_pass.txt`).
-Its full sign-off was not run in this pass. Over the final netlists, flat
-timing misses only on the dematcher's own paths, flat insertion is 558.4 ps
-at SS (limit 595, was 719.6), and flat skew is 118.7 ps at SS (limit 100, was
-282.6), set by each partition's own 95 ps spread (`runs/flat_timing`).
-B1 on this base, the hand-off build and release 1.0 were not run.
+The dematcher, redesigned in the fourth pass after its engine channel proved
+unroutable (`runs/dm_dematcher/route_cause.rst`), repairs slew, setup, hold
+and clock slew on the wires of a first global route before the route that
+the detailed router follows, and routed with no marker in 15 router passes
+in the sixth pass. That database is still its final one. Its sign-off run
+passes every class but three: setup (-97.2 ps on 48 endpoints), hold at FF
+(-9.3 ps on 13 endpoints), slew on 83 pins and clock slew on 18 pins
+(`runs/dm_dematcher/signoff.txt`). The repair on the routed database, which
+mends such misses on the lane, does not work on the dematcher: its new nets
+go round the untouched wires in copy A's corner, with an incremental global
+route (setup -1,844 ps on the new wires) and, in the seventh pass, with a
+plain one (-315.1 ps). A second repair at global route, tried in the
+seventh pass, reached +31.1 ps and +15.5 ps on its estimate, but its route
+stalled at 275 to 337 markers and was taken out again
+(`runs/dm_dematcher/eco.rst`). Its tree misses its budget (384 to 403 ps
+against 325 +- 20 ps). A third tree trial puts the register groups at 324
+to 343 ps and is the base of the next route
+(`runs/dm_dematcher/clock_tree.rst`).
+
+The top was clocked and routed again in the seventh pass, on the sixth
+pass's partition views, with register clock pins far from their leaf
+buffer moved to a nearer leaf of their group. Its full sign-off run passes
+every class but IR, where the check draws the dematcher's current at its
+centre (a tool row, `runs/dm_top/ir_cause.rst`), and levels, which waits
+for the dematcher (`runs/dm_top/seventh_pass.txt`). Setup is +36.3 ps and
+hold +9.1 ps in both modes, and DRC, LVS and clock slew now pass. Over the
+final netlists, flat timing misses only on the dematcher's own paths, flat
+insertion is 555.1 ps at SS (limit 595), the top's own registers lie
+within 23.8 ps (limit 40), and flat skew over all sinks is 117.3 ps at SS
+(limit 100), set by each partition's own 95 ps spread (`runs/flat_timing`).
 
 Revision B1, the RX amplitude bus moved to the north edge, is a script on
-the routed base top (`make b1`, `eco/`). It was tried on the third pass's
-routed top only, where its amplitude ports met their budgets with 61 of the
-top's cells changed (0.67%) and the clock trees unchanged
-(`runs/dm_top_b1/trial.rst`). `make handoff` and `make handoff-b1` collect
-the views that chip integration needs, and `doc/integration.rst` describes
-the block's pins, budgets, clocks, power, scan and resets for it.
+the routed base top (`make b1`, `eco/`). On the seventh pass's top its
+amplitude ports meet their budgets (RX setup +107.2 ps, TX +179.9 ps at
+SS) with 33 of the top's cells changed (0.38%), none in the partitions, and
+the clock trees unchanged; its sign-off run is open on the same two rows
+as the base (`runs/dm_top_b1/seventh_pass.rst`). `make handoff` and
+`make handoff-b1` collect the views that chip integration needs, and
+`doc/integration.rst` describes the block's pins, budgets, clocks, power,
+scan and resets for it. Release 1.0 is not made, because the dematcher is
+not signed off.
+
 Timing figures are at SS (setup) and FF (hold) with the 5% derates and
 30 / 8 ps of uncertainty, and the memories have typical-only views, so every
 figure that rests on them is an estimate. The runs are in
@@ -64,63 +76,72 @@ figure that rests on them is an estimate. The runs are in
 | mutants, control logic | 14 of 20 | top 15, lane 20, dematcher 17 of 20 | same |
 | four-state reset simulation | no control output unknown after reset | passes; fails on an RTL copy without the run reset | `make reset-xcheck reset-xcheck-bad` |
 | scan chains | one per partition, four at the top | lane 1,350 flops, dematcher 5,173 (regrouped), top chain 2 990 and chain 3 145 of its own | `flow/scripts/scan_insert.tcl`, `scan_chains.txt` beside each database |
-| scan shift simulation | every chain, final netlist | lane (1,350 flops) and dematcher (5,173 flops) pass on the sixth pass's final netlists; top (four chains of 2,700, 2,700, 6,076 and 145 flops) passes too | `make scan-shift-NAME`, `make scan-shift-bad` |
+| scan shift simulation | every chain, final netlist | lane (1,350 flops) and dematcher (5,173 flops) pass on the sixth pass's final netlists; top (four chains of 2,700, 2,700, 6,076 and 145 flops) passes on the seventh pass's | `make scan-shift-NAME`, `make scan-shift-bad` |
 | lane setup slack after the tree (SS) | no worse than -50 ps | +72.0 ps | `make dm_lane-cts`, `runs/README.rst` |
 | lane hold slack after the tree (FF) | no worse than 0 | +8.4 ps (1,722 hold buffers, memories in the registers' window) | same |
-| lane slack, routed (sign-off) | 0 | setup +14.8 ps, hold +4.7 ps at FF; clock slew 41.9 ps at TT against 60; clock skew 81.3 ps; `SIGNOFF PASS` | `make signoff-verdict-dm_lane THREADS=4`, fifth pass, and again on the sixth pass's rebuild; `runs/dm_lane/signoff.txt` |
+| lane slack, routed (sign-off) | 0 | setup +14.8 ps, hold +4.7 ps at FF; clock slew 41.9 ps at TT against 60; clock skew 81.3 ps; `SIGNOFF PASS`, and the release run passes too | `make signoff-verdict-dm_lane THREADS=4`, fifth pass, and again on the sixth pass's rebuild; `signoff run signoff/dm_lane.toml --release -j 3`, seventh pass; `runs/dm_lane/signoff.txt` |
 | dematcher slack, routed (sign-off) | 0 | setup -97.2 ps (48 endpoints, func SS), hold -9.3 ps at FF (13 endpoints); clock slew 71.3 ps at TT on 18 pins; 83 pins over the slew limit at SS; the router's database, without the repair on it | `make dm_dematcher-final dm_dematcher-abstract`, `signoff run signoff/dm_dematcher.toml -j 8 --record`, sixth pass, `runs/dm_dematcher/signoff.txt` |
 | dematcher setup / hold after the tree | as above | -29.9 ps (one endpoint) / +1.4 ps (2,190 hold buffers), regrouped | `make dm_dematcher-cts`, `runs/dm_dematcher/regroup.rst` |
-| top setup slack, routed (SS) | no worse than -50 ps | sixth pass, on both partitions' final views: flow +42.0 ps; sign-off slack check alone: setup +42.0 ps, hold +5.0 ps, both modes; third pass's full sign-off: -58.6 ps | `make top-final THREADS=7`, `runs/dm_top/sixth_pass.txt`; `runs/dm_top/signoff.txt` |
-| flat clock insertion | at most 595 ps | 558.4 ps at SS (all clk sinks), 357.3 ps at FF, sixth pass (third pass 719.6 ps) | `make clock-skew`, `runs/flat_timing` |
-| top's own registers | within 40 ps | 48.1 ps at SS, 49.3 ps at FF (flat, sixth pass); flat skew over all clk sinks 118.7 ps at SS, 71.7 ps at FF against 100 | same |
-| global route overflow | 0 | top 0 (sixth pass), lane 0, dematcher 24 after 15 extra passes (sixth pass, with the repair at global route; 40 in the fifth), cleared by the detailed route | `make dm_dematcher-grt`, `runs/dm_dematcher/eco.rst` |
-| detailed route violations | 0 | lane 0 (and 0 after both repair rounds), top 0 (sixth pass), dematcher 0 after 15 passes (18,685 at pass 0, 952 at pass 3; sixth pass); the dematcher's repair round's ECO route 0 after 17 passes, not used (`runs/dm_dematcher/eco.rst`) | `make dm_lane-final`, `make dm_dematcher-final`, `make top-final` |
-| static IR drop | partitions 2%, top 1% | lane 0.58% (fifth pass); dematcher VDD 0.79%, VSS 0.62% (sixth pass); top VDD 0.68%, VSS 18.3% (third pass, at the trunk tap `clk_tap_u_lane_xi`); fourth-pass trial 0.77% on the top's own cells, 1.77% with the partitions' power drawn at their centres (tool row, `runs/dm_top/ir_cause.rst`) | `signoff run signoff/NAME.toml`, `runs/NAME/signoff.txt` |
+| top slack, routed (sign-off) | 0 | setup +36.3 ps, hold +9.1 ps, both modes; clock slew, DRC and LVS pass; open on IR (tool row) and levels | `make top-final THREADS=4` on the sixth pass's partition views, `signoff run signoff/dm_top.toml -j 7 --record`, seventh pass, `runs/dm_top/seventh_pass.txt` |
+| flat clock insertion | at most 595 ps | 555.1 ps at SS (all clk sinks), 355.2 ps at FF, seventh pass (third pass 719.6 ps) | `make clock-skew`, `runs/flat_timing` |
+| top's own registers | within 40 ps | 23.8 ps at SS, 24.4 ps at FF (flat, seventh pass; 48.1 ps in the sixth); flat skew over all clk sinks 117.3 ps at SS, 71.7 ps at FF against 100 | same |
+| global route overflow | 0 | top 0 (seventh pass), lane 0, dematcher 24 after 15 extra passes (sixth pass, with the repair at global route; 58 with the seventh pass's second repair), cleared by the detailed route | `make dm_dematcher-grt`, `runs/dm_dematcher/eco.rst` |
+| detailed route violations | 0 | lane 0 (and 0 after both repair rounds), top 0 (seventh pass, 2 passes), dematcher 0 after 15 passes (18,685 at pass 0, 952 at pass 3; sixth pass); the seventh pass's second repair at global route stalled at 275 markers after 14 passes and was taken out (`runs/dm_dematcher/eco.rst`) | `make dm_lane-final`, `make dm_dematcher-final`, `make top-final` |
+| static IR drop | partitions 2%, top 1% | lane 0.58% (fifth pass); dematcher VDD 0.79%, VSS 0.62% (sixth pass); top 2.02% VDD, 1.92% VSS with the dematcher's current drawn at its centre (tool row, seventh pass, `runs/dm_top/ir_cause.rst`); 0.77% on the top's own cells in the fourth-pass trial | `signoff run signoff/NAME.toml`, `runs/NAME/signoff.txt` |
 | outline | 2:1 | 429.84 x 214.92 um, 2.000 | `make top-floorplan-check` |
 | partition utilization | 46% | lane 46.8% (routed, sign-off); dematcher 51.7% (routed, sign-off; 47% placed, with the 1,020 added row flops) | sign-off placement; `make top-floorplan-check` |
 | channels | at most 12 um | 11.664, 11.232, 10.8 um | `make top-floorplan-check` |
-| SLVT share | at most 35% | lane 23.7%, dematcher 23.5%, top 0.0% (routed, sixth pass) | `make vt-check` |
+| SLVT share | at most 35% | lane 23.7%, dematcher 23.5%, top 0.0% (routed, seventh pass's build) | `make vt-check` |
 | cells (first synthesis) | about 114,000 | 115,290 at LANE_PAIRS = 3 | `runs/cell_counts.rst` |
+| B1 amplitude ports (SS setup, FF hold) | RX input delay 528 ps, TX output delay 508 ps | RX +107.2 / +49.4 ps, TX +179.9 / +70.4 ps (base under the B1 budgets: RX +179.2 / +10.1 ps, TX +180.3 / +69.1 ps) | `make b1 b1-ports THREADS=2`, seventh pass, `runs/dm_top_b1/seventh_pass.rst` |
+| B1 changed instances | top 4%, each partition 1% | top 33 of 8,781 (0.38%), lanes and dematcher 0 | `make b1-check` |
 
 Each failing check is a row in `signoff/pending`. The sixth pass's
 sign-off run of the dematcher is kept in `runs/dm_dematcher/signoff.txt`,
-the sixth pass's partial sign-off of the top in `runs/dm_top/sixth_pass.txt`
-(the fourth pass's trial in `runs/dm_top/signoff.txt`), and the flat timing
-and flat clock figures in `runs/flat_timing`.
+the seventh pass's sign-off run of the top in `runs/dm_top/seventh_pass.txt`,
+B1's in `runs/dm_top_b1/seventh_pass.rst`, and the flat timing and flat
+clock figures in `runs/flat_timing`. The seventh pass ran no command that
+rebuilds every level from a clean checkout (`make signoff`): the figures
+come from the stage targets named in the table, on one build.
 
 ## Known weaknesses
 
-These are open after the sixth pass through the flow:
+These are open after the seventh pass through the flow:
 
-* The dematcher's repair on its routed database does not work yet. Its
-  first round on the router's wires took setup from -97.2 ps to +0.9 ps and
-  hold from -11.4 ps to +10.0 ps on its own estimate, but the incremental global route sent 285 of the 1,914
-  nets it touched round copy A's corner (guides up to 155 um beyond their
-  pins), and the new wires read setup -1,844 ps. The final database is
-  therefore the router's own, with setup -97.2 ps, hold -9.3 ps at FF,
-  clock slew 71.3 ps on 18 pins and 83 data pins over the slew limit.
-  Giving the global router the layers' whole capacity did not reduce the
-  detours (`runs/dm_dematcher/eco.rst`).
+* The dematcher's repair on its routed database does not work. Its first
+  round on the router's wires took setup from -97.2 ps to +0.9 ps and hold
+  from -11.4 ps to +10.0 ps on its own estimate, but the nets it touched
+  went round the untouched wires in copy A's corner, and the new wires read
+  setup -1,844 ps with an incremental global route and -315.1 ps with a
+  plain one. A second repair at global route, after the clock repair, left
+  58 global-route overflows where the sixth pass's had 24, and its detailed
+  route stalled at 275 to 337 markers (`runs/dm_dematcher/eco.rst`). The
+  final database is therefore the sixth pass's router database, with setup
+  -97.2 ps, hold -9.3 ps at FF, clock slew 71.3 ps on 18 pins and 83 data
+  pins over the slew limit. What is left to try is a round that routes the
+  whole repaired netlist again, and a repair at global route that leaves
+  room in copy A's corner and beside the spine's root.
 * The dematcher's tree misses its budget: its register groups lie at 384 to
   403 ps from its pin at SS against 325 +- 20 ps. Gates on taps of their own
-  gained 15 ps in a trial (`runs/dm_dematcher/clock_tree.rst`). Its
+  gained 15 ps in a trial. A third trial, with gate taps beside their gates,
+  leaf buffers below them and a line without repeaters, put them at 324 to
+  343 ps at the clock tree stage, with 2,388 hold buffers (9% more), and is
+  not routed yet (`runs/dm_dematcher/clock_tree.rst`). The dematcher's
   utilization is 51.7% routed against the 46% sizing.
 * The scan chains are stitched by nearest neighbour from `scan_in`, so a
   chain can end far from `scan_out` (395 um in the dematcher). The repair's
   port repeaters mend the timing of such a net, but the stitch does not yet
   aim its end at the port.
 * The top's IR check draws each hardened partition's whole current at one
-  column at its centre, on each of its M6 supply pins, so 11.5 of the
-  12.4 mV at the dematcher fall in 2.7 um of its own pin. The row is a tool
-  row, and the dematcher's own IR check and the top's on its own cells
-  stand in for it.
-* The top was rebuilt on the final views, but only its timing,
-  electrical and placement checks were run at sign-off, and its clock
-  check fails on four pins (148.2 ps at TT). Its DRC, LVS and IR figures
-  are the fourth pass's.
-* Flat skew over all clk sinks is 118.7 ps at SS against 100, because each
-  partition spreads its own sinks by about 95 ps, and the top's registers
-  spread by 48 ps against 40 (`runs/flat_timing`).
+  column at its centre, on each of its M6 supply pins, so nearly all of the
+  drop at the dematcher falls in 2.7 um of its own pin (2.02% VDD and
+  1.92% VSS, seventh pass). The row is a tool row, and the dematcher's own
+  IR check and the top's on its own cells stand in for it.
+* Flat skew over all clk sinks is 117.3 ps at SS against 100, because each
+  partition spreads its own sinks by about 95 ps (`runs/flat_timing`).
+* The top and B1 are signed off against the sixth pass's dematcher, so
+  both are built again once the dematcher changes, and B1 has not been run
+  on a closed base.
 
 The bench kills 29 of 30 mutants over all modules and 15 of 20 in control
 logic (`signoff run signoff/dm_top.toml -j 2 --only
