@@ -248,15 +248,15 @@ clock cell may be added, moved or resized.
      - run
    * - flat insertion, all clk sinks
      - 595 ps
-     - 558.4 ps SS, 357.3 ps FF
-     - sixth pass, ``make clock-skew`` (``runs/flat_timing``)
+     - 555.1 ps SS, 355.2 ps FF
+     - seventh pass, ``make clock-skew`` (``runs/flat_timing``)
    * - flat skew, all clk sinks
      - 100 ps
-     - 118.7 ps SS, 71.7 ps FF
+     - 117.3 ps SS, 71.7 ps FF
      - same
    * - skew, top's own registers
      - 40 ps
-     - 48.1 ps SS, 49.3 ps FF
+     - 23.8 ps SS, 24.4 ps FF
      - same
    * - dematcher, pin to registers (mean)
      - 325 +- 20 ps
@@ -264,8 +264,14 @@ clock cell may be added, moved or resized.
      - dematcher's views, sixth pass (``make dm_dematcher-abstract``)
    * - top's own registers, mean arrival
      - 540 ps target
-     - 518 ps SS, 407 ps TT, 344 ps FF, 26 ps skew
-     - fourth-pass trial (``runs/dm_top/closure.rst``)
+     - 453 ps SS, 352 ps TT, 296 ps FF, 24.4 ps skew, clock slew
+       46.0 ps at most (midway between early and late arrival; the flow
+       balances the late arrival to 537 to 545 ps)
+     - seventh-pass sign-off of the top (``runs/dm_top/seventh_pass.txt``)
+   * - trunk as built, clk pin to lane pins / dematcher pin
+     - 240 / 215 ps
+     - 286.9 to 288.3 / 192.6 ps after the tree (flow's estimate)
+     - seventh pass, ``runs/dm_top/seventh_pass.txt``
    * - trunk, clk pin to lane pins
      - 240 ps
      - 324.4 to 329.1 ps
@@ -299,15 +305,15 @@ clock cell may be added, moved or resized.
      - 120.2 ps mean, 5.3 ps skew (SS)
      - third pass (``runs/flat_timing``)
 
-On the sixth pass's top the lanes' sinks lie at 439.6 to 536.6 ps at SS,
-the dematcher's at 462.9 to 558.4 ps and the top's registers at 445.0 to
-493.1 ps (midway between early and late arrival). The insertion limit is
+On the seventh pass's top the lanes' sinks lie at 437.8 to 534.9 ps at SS,
+the dematcher's at 459.7 to 555.1 ps and the top's registers at 442.6 to
+466.5 ps (midway between early and late arrival). The insertion limit is
 met, and the flat skew is missed because each partition spreads its own
-sinks by about 95 ps. The port registers were
-within 9.9 ps of the top's mean arrival in the fourth-pass trial. On the third pass's
-top, B1 moved the clk mean arrival from 702.97 to 703.09 ps and ring_clk's
-from 120.19 to 121.19 ps, with the clock skew at 39.94 ps against 39.98 ps
-(``runs/dm_top_b1/trial.rst``).
+sinks by about 95 ps. The lane trunk pins arrive about 47 ps after their
+240 ps budget, which the lanes' own insertion, below its budget, takes up
+in the flat insertion figure. The port skew at the top is 6.6 ps in the
+seventh-pass sign-off run. B1's clock figures are in
+``runs/dm_top_b1/seventh_pass.rst``.
 
 Power and IR drop
 -----------------
@@ -334,19 +340,21 @@ M7 pins, and 2% in each partition, fed over its M6 pins.
      - 0.79% VDD, 0.62% VSS (2%)
      - sixth-pass sign-off (``runs/dm_dematcher/signoff.txt``)
    * - ``dm_top``, own cells
-     - 3.17 mW
-     - 0.77% VDD, 0.77% VSS (1%)
-     - fourth-pass trial (``runs/dm_top/closure.rst``)
+     - 3.16 mW
+     - 0.77% VDD, 0.77% VSS (1%) in the fourth-pass trial
+     - seventh-pass sign-off for the power, fourth-pass trial for the drop
+       (``runs/dm_top/closure.rst``)
    * - ``dm_top``, with the partitions
-     - each partition at its own run's figure
-     - 1.77% VDD, 1.69% VSS (1%)
-     - same, power and IR alone (``runs/dm_top/ir_cause.rst``)
+     - 116.4 mW, each partition at its own run's figure
+     - 2.02% VDD, 1.92% VSS (1%)
+     - seventh-pass sign-off of the top (``runs/dm_top/seventh_pass.txt``)
 
-Four lanes, the dematcher and the top's own cells add up to about 111 mW,
-which mixes the runs above. The top's 1.77% is set by where the sign-off
-check draws a hardened block's whole current (at one column at its centre),
-and 11.5 of its 12.4 mV fall along 2.7 um of the dematcher's own M6 pin. It
-is open as a tool row.
+The top's total of 116.4 mW counts each lane at 18.0 mW and the
+dematcher at 41.2 mW from their own runs. Its 2.02% is set by where the
+sign-off check draws a hardened block's whole current (at one column at
+its centre), and nearly all of the drop falls along 2.7 um of the
+dematcher's own M6 pin (``runs/dm_top/ir_cause.rst``). It is open as a
+tool row.
 
 Scan
 ----
@@ -369,10 +377,10 @@ chain in               out               clock    contents                     f
 3     ``scan_in[3]``   ``scan_out[3]``   ring_clk the top's ring_clk flops     145
 ===== ================ ================= ======== ============================ ===============
 
-The counts are those of the sixth pass's final netlists. The scan shift
-simulation passes on the lane's and the dematcher's final netlists
-(``make scan-shift-dm_lane``, ``make scan-shift-dm_dematcher``); the top's
-result is in the README's targets table.
+The counts are those of the final netlists. The scan shift simulation
+passes on the lane's and the dematcher's final netlists of the sixth pass
+(``make scan-shift-dm_lane``, ``make scan-shift-dm_dematcher``) and on the
+top's of the seventh pass (``make scan-shift-dm_top``, every chain).
 
 Resets
 ------
@@ -415,15 +423,14 @@ Open
 
 * Only the lane is signed off (``runs/dm_lane/signoff.txt``). The
   dematcher and the top are not.
-* The dematcher's final database is the router's own, without the repair
-  on its routed wires, so its setup, hold and slew misses stand
-  (``runs/dm_dematcher/eco.rst``). ``make handoff`` was not run on it.
-* Flat insertion is 558.4 ps at SS (limit 595), but flat skew is 118.7 ps at
-  SS (limit 100) and the top's own registers spread by 48.1 ps (limit 40),
-  sixth pass (``runs/flat_timing``).
-* The top's IR drop with the partitions' power (1.77%), one VDD to VSS short
-  in the merged GDS and DRC markers inside the dematcher's outline are open
-  in ``signoff/pending``.
-* B1 was tried only on the third pass's top. Its pins, budgets and changed
-  cell count on the final base are not yet in.
+* The dematcher's final database is the sixth pass's router database,
+  without a repair on its routed wires, so its setup (-97.2 ps), hold
+  (-9.3 ps at FF), slew and clock slew misses stand
+  (``runs/dm_dematcher/eco.rst``). Its tree lies at 384 to 403 ps against
+  325 +- 20 ps.
+* The top's sign-off run is open on IR, a tool row, and on the dematcher's
+  own verdict. Both revisions' figures rest on the sixth pass's dematcher,
+  and are made again once it changes.
+* Flat skew is 117.3 ps at SS (limit 100), seventh pass
+  (``runs/flat_timing``).
 * The hand-off holds no abstract (LEF and Liberty) of ``dm_top`` itself.

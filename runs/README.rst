@@ -71,7 +71,7 @@ dm_lane      same, repaired on the routed database  routed       +9.0      0    
 dm_dematcher facing, buffers on the south edge      routed       -360.4    -4867.1   -19.2       -        0       16 router passes, 3 h 27 min; before the repair
 dm_dematcher same, repair on the routed database    repair       -         -         -           -        -       new nets without guides; stopped in the route
 dm_lane      same, clock slew repair, first run     routed       +18.3     0         +1.6        -        0       4 split clock nets open (sign-off); stopped
-dm_lane      same, repair inside the incremental route routed    +14.9     0         -2.5        -        0       clock slew 41.9 ps at TT; hold misses 2 endpoints
+dm_lane      same, repair in the incremental route  routed       +14.9     0         -2.5        -        0       clock slew 41.9 ps at TT; hold misses 2 endpoints
 dm_top       trunk of 138 um stages on M6 and M7    clock tree   -         -         -           -        -       lanes 280 ps, dematcher 216 ps from clk
 dm_top       same                                   global route -         -         -           0        -       lanes 251 to 253 ps, dematcher 196 ps
 dm_top_b1    B1 on the third pass's routed top      routed       -60.0     -         +0.84       -        0       61 top cells changed (0.67%), none in the partitions
