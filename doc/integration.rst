@@ -216,7 +216,7 @@ amplitude buses under B1's budgets, on the base and on B1
      - ``make b1-ports`` on the seventh pass's top
    * - B1
      - RX setup +107.2 ps (SS), hold +49.4 ps (FF); TX setup +179.9 ps,
-       hold +70.4 ps; over all endpoints as in its sign-off run
+       hold +70.4 ps; over all endpoints setup +36.1 ps and hold +8.0 ps
      - ``make b1 b1-ports`` and ``signoff run signoff/dm_top_b1.toml -j 4
        --record`` on the seventh pass's top
        (``runs/dm_top_b1/seventh_pass.rst``)

@@ -91,7 +91,7 @@ dm_dematcher round with a plain route (trial)       ECO route    -315.1    -9355
 dm_dematcher third tree trial, gate taps            clock tree   -0.3      -         +6.9        -        -       groups 324 to 343 ps; scratch build
 dm_top       far leaf sinks to a nearer leaf        clock tree   +3.0      0         +9.5        -        -       15 register clock pins moved
 dm_top       same                                   routed       +36.3     0         +9.1        0        0       sign-off OPEN on ir (tool), levels
-dm_top_b1    B1 on the seventh pass's top           routed       +36.3     0         +9.1        -        0       33 top cells changed (0.38%)
+dm_top_b1    B1 on the seventh pass's top           routed       +36.1     0         +8.0        -        0       33 top cells changed (0.38%)
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against

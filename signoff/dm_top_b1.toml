@@ -110,12 +110,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "outside resets, each into its own reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester drives both resets in step with the shift clocks"
-
 # scan of the top's own flops is stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }

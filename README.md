@@ -50,8 +50,10 @@ Revision B1, the RX amplitude bus moved to the north edge, is a script on
 the routed base top (`make b1`, `eco/`). On the seventh pass's top its
 amplitude ports meet their budgets (RX setup +107.2 ps, TX +179.9 ps at
 SS) with 33 of the top's cells changed (0.38%), none in the partitions, and
-the clock trees unchanged; its sign-off run is open on the same two rows
-as the base (`runs/dm_top_b1/seventh_pass.rst`). `make handoff` and
+the clock trees unchanged. Its sign-off run failed crossings on a stale
+shift-mode entry of its configuration, which was removed (crossings alone
+then passed), and is otherwise open on the same two rows as the base
+(`runs/dm_top_b1/seventh_pass.rst`). `make handoff` and
 `make handoff-b1` collect the views that chip integration needs, and
 `doc/integration.rst` describes the block's pins, budgets, clocks, power,
 scan and resets for it. Release 1.0 is not made, because the dematcher is
@@ -95,6 +97,7 @@ figure that rests on them is an estimate. The runs are in
 | cells (first synthesis) | about 114,000 | 115,290 at LANE_PAIRS = 3 | `runs/cell_counts.rst` |
 | B1 amplitude ports (SS setup, FF hold) | RX input delay 528 ps, TX output delay 508 ps | RX +107.2 / +49.4 ps, TX +179.9 / +70.4 ps (base under the B1 budgets: RX +179.2 / +10.1 ps, TX +180.3 / +69.1 ps) | `make b1 b1-ports THREADS=2`, seventh pass, `runs/dm_top_b1/seventh_pass.rst` |
 | B1 changed instances | top 4%, each partition 1% | top 33 of 8,781 (0.38%), lanes and dematcher 0 | `make b1-check` |
+| B1 sign-off | SIGNOFF PASS | setup +36.1 ps, hold +8.0 ps; frozen, clocks, DRC and LVS pass; failed crossings on a stale configuration entry (removed, then passed alone); open on IR (tool row) and levels | `signoff run signoff/dm_top_b1.toml -j 4 --record`, seventh pass |
 
 Each failing check is a row in `signoff/pending`. The sixth pass's
 sign-off run of the dematcher is kept in `runs/dm_dematcher/signoff.txt`,
