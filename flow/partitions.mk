@@ -11,6 +11,15 @@ PARTITION_THREADS ?= 4
 # and its final stage takes the router's own database.
 PARTITION_ECO ?= dm_lane
 
+# Settings of the repair on the routed database, by partition
+# (ECO_ROUTE_MODE in flow/scripts/eco_round.tcl). The dematcher's touched
+# nets are routed inside their own pins' box, with only new and resized
+# cells moved, and its setup repair keeps 10 ps for the new wires.
+PARTITION_ECO_ARGS_dm_dematcher ?= ECO_ROUTE_MODE=local SETUP_SLACK_MARGIN=10
+partition_eco_args = $(PARTITION_ECO_ARGS_$(1))
+# the settings, where a partition has any, join the digests of the rounds
+partition_eco_settings = $(if $(call partition_eco_args,$(1)),echo "$(call partition_eco_args,$(1))";)
+
 include flow/partition_cells.mk
 
 # Hold is repaired after the tree and again on the routed database, so the
@@ -96,20 +105,20 @@ $(1)-route: $(1)-cts
 # in PARTITION_ECO.
 $(1)-eco: $(1)-route
 	results=$$(call partition_results,$(1)); \
-	digest=$$$$(cat flow/scripts/partition_extract.tcl flow/scripts/partition_eco.tcl flow/scripts/eco_round.tcl flow/scripts/clock_slew_repair.tcl flow/scripts/port_repeaters.tcl | sha256sum | cut -d' ' -f1); \
+	digest=$$$$( ($(call partition_eco_settings,$(1)) cat flow/scripts/partition_extract.tcl flow/scripts/partition_eco.tcl flow/scripts/eco_round.tcl flow/scripts/clock_slew_repair.tcl flow/scripts/port_repeaters.tcl) | sha256sum | cut -d' ' -f1); \
 	if [ ! $$$$results/5_4_eco.odb -nt $$$$results/5_2_route.odb ] || \
 	   [ "$$$$digest" != "$$$$(cat $$$$results/.eco_inputs 2>/dev/null)" ]; then \
 	  $(call partition_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_extract.tcl \
 	    RUN_LOG_NAME_STEM=5_4_extract || exit 1; \
 	  $(call partition_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
+	    RUN_LOG_NAME_STEM=5_4_eco $(call partition_eco_args,$(1)) || exit 1; \
 	  echo $$$$digest > $$$$results/.eco_inputs; \
 	fi; \
-	post=$$$$(cat flow/scripts/partition_eco_post.tcl flow/scripts/partition_eco_extract.tcl flow/scripts/eco_round.tcl flow/scripts/clock_slew_repair.tcl $$$$results/5_4_eco.odb | sha256sum | cut -d' ' -f1); \
+	post=$$$$( ($(call partition_eco_settings,$(1)) cat flow/scripts/partition_eco_post.tcl flow/scripts/partition_eco_extract.tcl flow/scripts/eco_round.tcl flow/scripts/clock_slew_repair.tcl $$$$results/5_4_eco.odb) | sha256sum | cut -d' ' -f1); \
 	if [ ! -f $$$$results/5_5_eco.odb ] || [ "$$$$post" != "$$$$(cat $$$$results/.eco_post_inputs 2>/dev/null)" ]; then \
 	  rm -f $$$$results/5_5_eco.odb $$$$results/5_5_eco.spef; \
 	  $(call partition_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_eco_post.tcl \
-	    RUN_LOG_NAME_STEM=5_5_eco || exit 1; \
+	    RUN_LOG_NAME_STEM=5_5_eco $(call partition_eco_args,$(1)) || exit 1; \
 	  if ! cmp -s $$$$results/5_4_eco.odb $$$$results/5_5_eco.odb; then \
 	    $(call partition_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_eco_extract.tcl \
 	      RUN_LOG_NAME_STEM=5_5_extract || exit 1; \

@@ -28,16 +28,111 @@ set incremental_route global_route
 if {[info commands ::partition_global_route] ne ""} {
   set incremental_route ::partition_global_route
 }
+# How a round routes what it changed (ECO_ROUTE_MODE):
+#   incremental  the wires of the touched nets are taken up, and the global
+#                router routes those nets again around the others (default)
+#   local        only new and resized cells move in legalization, and each
+#                touched net gets route guides over its own pins' box on every
+#                layer, in place of a global route. That is for a partition
+#                whose touched nets find the global router's grid full and
+#                are sent the long way round (the dematcher,
+#                runs/dm_dematcher/eco.rst).
+#   reroute_all  every signal wire but the untouched clock nets' is taken up
+#                and a plain global route routes the whole netlist again;
+#                tried on the dematcher, whose new global route then read
+#                setup -98.9 ps after a repair to +20 ps (eco.rst).
+proc eco_route_mode {} {
+  if {[info exists ::env(ECO_ROUTE_MODE)] && $::env(ECO_ROUTE_MODE) ne ""} {
+    return $::env(ECO_ROUTE_MODE)
+  }
+  return incremental
+}
+
+# Route guides over the box of a net's pins, widened by margin gcells on
+# each side, on every routing layer up to the top one, so that the detailed
+# router connects the pins inside that box
+proc eco_local_guides { net margin } {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set pitch_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set pitch_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set die [$block getDieArea]
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  if {[llength $boxes] < 2} {
+    return 0
+  }
+  set x0 [[lindex $boxes 0] xMin]
+  set y0 [[lindex $boxes 0] yMin]
+  set x1 [[lindex $boxes 0] xMax]
+  set y1 [[lindex $boxes 0] yMax]
+  foreach box $boxes {
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  # on the gcell grid, widened and clipped to the die
+  set x0 [expr {max([$die xMin], (int($x0 / $pitch_x) - $margin) * $pitch_x)}]
+  set y0 [expr {max([$die yMin], (int($y0 / $pitch_y) - $margin) * $pitch_y)}]
+  set x1 [expr {min([$die xMax], (int(ceil(double($x1) / $pitch_x)) + $margin) * $pitch_x)}]
+  set y1 [expr {min([$die yMax], (int(ceil(double($y1) / $pitch_y)) + $margin) * $pitch_y)}]
+  $net clearGuides
+  set top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= $top} {
+      lappend layers $layer
+    }
+  }
+  set rect [odb::Rect]
+  $rect init $x0 $y0 $x1 $y1
+  for {set index 0} {$index < [llength $layers]} {incr index} {
+    set layer [lindex $layers $index]
+    set above [lindex $layers [expr {min($index + 1, [llength $layers] - 1)}]]
+    odb::dbGuide_create $net $layer $above $rect 0
+  }
+  return 1
+}
+
 # One round of the repair: the repair commands, then detailed placement,
 # then the wires of every net whose pins changed or whose instances moved
-# are taken up and drawn again by the global and detailed routers.
+# are taken up and drawn again by the global and detailed routers, as
+# ECO_ROUTE_MODE says.
 proc eco_round {round repair} {
   global block incremental_route
+  set mode [eco_route_mode]
   lassign [eco_snapshot $block] places_before pins_before
-  $incremental_route -start_incremental
+  if {$mode eq "incremental"} {
+    $incremental_route -start_incremental
+  }
   uplevel #0 $repair
   global_connect
+  set locked {}
+  if {$mode eq "local"} {
+    # cells that the repair left where they were, with the same master,
+    # hold their place
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $places_before $name] && [$inst getPlacementStatus] eq "PLACED"
+          && [dict get $places_before $name] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   lassign [eco_snapshot $block] places_after pins_after
@@ -58,7 +153,17 @@ proc eco_round {round repair} {
     }
   }
   set rewired 0
-  foreach name [dict keys $touched] {
+  set names [dict keys $touched]
+  if {$mode eq "reroute_all"} {
+    set names {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && ([$net getSigType] ne "CLOCK" || [dict exists $touched [$net getName]])} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  set guided 0
+  foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial]} {
       continue
@@ -68,10 +173,22 @@ proc eco_round {round repair} {
       odb::dbWire_destroy $wire
       incr rewired
     }
+    if {$mode eq "local"} {
+      incr guided [eco_local_guides $net 4]
+    }
   }
-  puts "eco round $round: [dict size $touched] nets touched, $rewired wires taken up"
+  puts "eco round $round: [dict size $touched] nets touched, $rewired wires taken up, [llength $locked] cells held in place, $guided nets given local guides"
 
-  $incremental_route -end_incremental -allow_congestion
+  if {$mode eq "incremental"} {
+    $incremental_route -end_incremental -allow_congestion
+  } elseif {$mode eq "reroute_all"} {
+    set route_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-allow_congestion -verbose"}]
+    if {[info commands ::partition_global_route] ne ""} {
+      ::partition_global_route {*}$route_args
+    } else {
+      global_route {*}$route_args
+    }
+  }
   set drc_report $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt
   detailed_route -output_drc $drc_report -verbose 1
   set report [open $drc_report]
