@@ -48,9 +48,40 @@ proc eco_route_mode {} {
   return incremental
 }
 
+# The parts of a box (x0 y0 x1 y1) outside another box, at most four
+proc eco_box_minus { box cut } {
+  lassign $box x0 y0 x1 y1
+  lassign $cut c0 d0 c1 d1
+  if {$c0 >= $x1 || $c1 <= $x0 || $d0 >= $y1 || $d1 <= $y0} {
+    return [list $box]
+  }
+  set parts {}
+  if {$d1 < $y1} {
+    lappend parts [list $x0 $d1 $x1 $y1]
+  }
+  if {$d0 > $y0} {
+    lappend parts [list $x0 $y0 $x1 $d0]
+  }
+  set low [expr {max($y0, $d0)}]
+  set high [expr {min($y1, $d1)}]
+  if {$c0 > $x0} {
+    lappend parts [list $x0 $low $c0 $high]
+  }
+  if {$c1 < $x1} {
+    lappend parts [list $c1 $low $x1 $high]
+  }
+  return $parts
+}
+
 # Route guides over the box of a net's pins, widened by margin gcells on
 # each side, on every routing layer up to the top one, so that the detailed
-# router connects the pins inside that box
+# router connects the pins inside that box. On the layers that a memory
+# blocks (its obstructions, M1 to M4), the guides leave out every memory's
+# outline apart from the gcells around the net's own pins on it: the first
+# run of this mode guided two nets over copy A's and copy B's low memories,
+# and the router drew M4 wires across their supply pins there, which the
+# detailed router did not report and the sign-off's routing and LVS checks
+# did (runs/dm_dematcher/eco.rst).
 proc eco_local_guides { net margin } {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -93,12 +124,44 @@ proc eco_local_guides { net margin } {
       lappend layers $layer
     }
   }
-  set rect [odb::Rect]
-  $rect init $x0 $y0 $x1 $y1
+  # memory outlines, and the net's own pins on memories with a gcell round
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set macro_pins {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      lappend macro_pins [list [expr {[$box xMin] - $pitch_x}] [expr {[$box yMin] - $pitch_y}] \
+        [expr {[$box xMax] + $pitch_x}] [expr {[$box yMax] + $pitch_y}]]
+    }
+  }
   for {set index 0} {$index < [llength $layers]} {incr index} {
     set layer [lindex $layers $index]
     set above [lindex $layers [expr {min($index + 1, [llength $layers] - 1)}]]
-    odb::dbGuide_create $net $layer $above $rect 0
+    set parts [list [list $x0 $y0 $x1 $y1]]
+    if {[$layer getRoutingLevel] <= 4} {
+      foreach macro $macros {
+        set kept {}
+        foreach part $parts {
+          lappend kept {*}[eco_box_minus $part $macro]
+        }
+        set parts $kept
+      }
+      lappend parts {*}$macro_pins
+    }
+    foreach part $parts {
+      lassign $part a0 b0 a1 b1
+      if {$a1 > $a0 && $b1 > $b0} {
+        set rect [odb::Rect]
+        $rect init $a0 $b0 $a1 $b1
+        odb::dbGuide_create $net $layer $above $rect 0
+      }
+    }
   }
   return 1
 }
