@@ -92,6 +92,9 @@ dm_dematcher third tree trial, gate taps            clock tree   -0.3      -    
 dm_top       far leaf sinks to a nearer leaf        clock tree   +3.0      0         +9.5        -        -       15 register clock pins moved
 dm_top       same                                   routed       +36.3     0         +9.1        0        0       sign-off OPEN on ir (tool), levels
 dm_top_b1    B1 on the seventh pass's top           routed       +36.1     0         +8.0        -        0       33 top cells changed (0.38%)
+dm_dematcher round routing the whole netlist again  global route -98.9     -690.4    -18.1       33       -       new wires for the long nets; stopped
+dm_dematcher round in its pins' box, round 1        ECO route    -70.8     -269.4    +0.1        -        0       22 passes; 3 shorts over 2 memories
+dm_dematcher third tree trial                       global route -72.9     -         -           39       -       root slew 216 ps; worst sink 103 ps
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against

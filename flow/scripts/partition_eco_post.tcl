@@ -33,9 +33,12 @@ set clock_cells [lsearch -all -inline -not $::env(DONT_USE_CELLS) ICG*]
 set clock_nets [clock_slew_repair $clock_limit $clock_cells 1 1]
 
 lassign [eco_slack] setup hold
-puts [format "after round 1: setup %.1f ps, hold %.1f ps, %d clock nets over the slew limit" $setup $hold $clock_nets]
+set slew_pins [sta::max_slew_violation_count]
+set cap_pins [sta::max_capacitance_violation_count]
+puts [format "after round 1: setup %.1f ps, hold %.1f ps, %d clock nets over the slew limit, %d pins over the slew limit, %d over the capacitance limit" \
+  $setup $hold $clock_nets $slew_pins $cap_pins]
 report_tns -digits 1
-if {$setup >= 0 && $hold >= 0 && $clock_nets == 0} {
+if {$setup >= 0 && $hold >= 0 && $clock_nets == 0 && $slew_pins == 0 && $cap_pins == 0} {
   puts "eco round 2: not needed"
   file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_5_eco.odb
   exit
@@ -44,8 +47,13 @@ report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_co
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -digits 1
 
 remove_fillers
+# The first round sizes the repeaters of the nets it makes on wire load
+# models (EST-0027), so their wires can leave pins over the slew limit
+# (26 at SS after the dematcher's local round, runs/dm_dematcher/eco.rst):
+# this round repairs slew and capacitance on the extracted wires first.
 eco_round 2 {
   clock_slew_repair $clock_limit $clock_cells
+  repair_design_helper
   repair_timing_helper -setup
   if {[catch {repair_timing_helper -hold} message]} {
     puts "hold repair stopped: $message"

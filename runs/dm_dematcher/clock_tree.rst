@@ -333,3 +333,34 @@ to build the next route on. It was not carried into this pass's route,
 which had started from the committed tree before the trial ran; adopting
 it means a new tree, global route and detailed route of the dematcher, and
 a top balanced again to the dematcher's new insertion.
+
+Global route of the third trial (eighth pass)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial's tree (``build/dem_tree_trial3``, second run) was taken through
+the committed global-route stage, with its repair on the first route's
+wires and its clock slew repair, on 2 threads (``make -C $FLOW_HOME ...
+PRE_CTS_TCL=runs/dm_dematcher/trials/clock_tree_gate_taps.tcl do-5_1_grt``,
+24 min):
+
+=================================== ============ ============ ==========
+step                                setup ps     hold ps      overflow
+=================================== ============ ============ ==========
+first route, before repair          -261.5       -41.3        38
+after the data repair               +3.7         +10.0        -
+the route that is kept              -72.9        -            39
+sixth pass (committed tree), kept   -74.2        -            24
+=================================== ============ ============ ==========
+
+On routed-wire estimates the trial's line is the weak part. The root,
+which drives both 100 um legs with no repeater, read 216.0 ps of slew at SS
+(the tree stage had estimated every clock wire on M5), and the level-2
+spine buffers 84 to 112 ps. The clock slew repair upsized the root and the
+spine buffers to BUFx24, split the root and three spine nets, and still
+left 103.0 ps at the worst clock sink after three passes (limit 62 ps at
+SS), where the committed tree left 84.4 ps. It put 36 clock edits into the
+tree after it had been levelled, so the 324 to 343 ps of the tree stage no
+longer holds either; the arrivals after the repair were not measured. The
+route kept has 39 overflows against 24. The trial is therefore not taken
+into the flow as it is: its line needs its repeaters back, or its wires on
+the upper layers with the estimate set to them, before it is routed.

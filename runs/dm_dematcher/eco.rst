@@ -294,3 +294,118 @@ database is again the sixth pass's router database
 (``PARTITION_ECO=dm_lane``). The next route of the dematcher starts from
 the third tree trial (``clock_tree.rst``), which changes every clock net,
 and its repair at global route has to leave room in those two places.
+
+Eighth pass: a round that routes the whole netlist again, and one that routes the touched nets inside their own box
+---------------------------------------------------------------------------------------------------------------------
+
+Both rounds were run on the sixth pass's router database (the final
+database of the seventh pass too), from the flow's own scripts, with the
+round started by hand in the dematcher's build folder (``make -C
+$FLOW_HOME ... run RUN_SCRIPT=flow/scripts/partition_eco.tcl``, the command
+that ``make dm_dematcher-eco`` gives, since the folder holds no global-route
+database for ``make`` to date the route by). The route mode is
+``ECO_ROUTE_MODE`` in ``flow/scripts/eco_round.tcl``.
+
+A round that routes the whole netlist again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mode ``reroute_all``, 12 threads, with setup and hold margins of 20 and
+15 ps. The round repaired on the router's extracted wires as before (the
+root's copy beside the root, one levelling buffer upsized three times, 78
+buffers and 21 resizes for slew and capacitance, 66 cells resized and nine
+pin swaps for setup, 615 hold buffers for the 15 ps margin), took up every
+signal wire apart from the untouched clock nets' (47,503 wires), and routed
+the netlist again with the flow's global-route settings: 33 overflows (24
+in the sixth pass's route), 781,364 um. On that global route the round read
+setup -98.9 ps (TNS -690.4 ps) and hold -18.1 ps, against +20 ps and +15 ps
+on the old wires just before:
+
+::
+
+  u_table/place6731/Y (BUFx3_ASAP7_75t_SL)   20.9 fF   74.8 ps  170.1 ps
+  u_table/place6168/Y (BUFx6f_ASAP7_75t_L)   21.7 fF   52.2 ps  180.5 ps
+  u_table/tbl_rdata[27]$_SDFF_PP0_/D                             -98.9 ps slack
+  u_drain/wire12719/Y (BUFx2_ASAP7_75t_L)    38.7 fF  253.8 ps
+  u_drain/blk_data[37]$_DFF_P_/D                       522.0 ps slew  -98.0 ps
+
+A new global route gives the long nets of the table and the drain new
+wires, so the repair made on the old ones no longer fits them, and the round
+would need another repair on the new wires, which is the same round again.
+The detailed route was stopped in its first pass, and the idea was dropped
+at global route (``make -C $FLOW_HOME ... run`` with the paths report, a
+session of its own on the round's global-route database).
+
+A round that routes the touched nets inside their own box
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mode ``local``, 12 threads, setup margin 10 ps and the flow's hold margin
+of 10 ps (``PARTITION_ECO_ARGS_dm_dematcher`` in ``flow/partitions.mk``).
+Cells that the repair neither added nor resized are held in place during
+legalization, so that only new and resized cells move, and each touched net
+gets route guides over the box of its own pins, widened by four gcells
+(2.28 um), on M1 to M6, in place of a global route. The untouched nets keep
+their wires and guides. The excerpt is ``eco_local_round1.txt``.
+
+The repair was the same as the sixth pass's first round (78 buffers and 21
+resizes for slew and capacitance, 55 cells resized and nine pin swaps for
+setup, 110 hold buffers; setup +11.7 ps and hold +10.0 ps on its own
+estimate). Legalization moved 249 cells (largest move 25.7 um), and 502
+nets were touched, against 1,932 when every cell could move. The detailed
+route took 1 h 35 min and ended with no marker in 22 passes:
+
+======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+pass    0       1       3       6       9       12      15      17      19      22
+======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+markers 14,920  2,650   980     662     417     181     102     447     86      0
+======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+Its later passes ran on one thread for most of their 8 to 10 minutes, in
+a single congested window. On the new wires, extracted in the round's own
+session, setup read -70.8 ps (TNS -269.4 ps) and hold +0.1 ps, against
+-97.2 ps (TNS -1,377.3 ps) and -11.4 ps on the router's wires: no touched
+net went round the partition this time. The worst path still runs from a
+table entry control into ``u_table/tbl_rdata`` through a new repeater,
+``u_table/wire12736`` (BUFx2, 60.1 ps), whose net then takes 156.9 ps into
+an AO32: the repair sized the repeaters of new nets on wire load models
+(EST-0027), which is short of what their wires turned out to be.
+
+The database was finished in a scratch build (``do-finish do-gds``) and
+run through sign-off in a scratch copy of the dematcher's configuration
+that names those files (``signoff run ... -j 3 --out
+build/signoff/dem_r1``):
+
+=============== ================================== ==================================
+check           sixth pass's router database       after this round
+=============== ================================== ==================================
+slack           setup -97.2 ps, 48 endpoints;      setup -70.8 ps, 13 endpoints (TNS
+                hold -9.3 ps at FF                 -269.4 ps); hold passes
+electrical      83 pins over the slew limit at SS  26 pins at SS (worst 0.464 ns at
+                                                   ``u_table/_1511_/A1``)
+clocks          71.3 ps at TT on 18 pins           67.5 ps at TT on 14 pins
+routing, LVS    pass                               3 shorts on M4 and V4 (see below)
+=============== ================================== ==================================
+
+The shorts are new wires of this round drawn across the supply pins of
+two memories: ``net12761`` (a hold buffer's net, VSS) and
+``field_write_a[4]`` (VDD) over copy A's low memory at x = 36.9 to
+41.4 um, and ``u_table/net12730`` (VDD) over copy B's low memory at x =
+244.5 to 248.9 um. Both new nets have pins on either side of a memory, so
+their box covered it on every layer, where the global router's guides never
+cover a memory below M5. The detailed router reported none of them, and the
+sign-off's routing and LVS checks did. The guides on M1 to M4 now leave out
+every memory's outline, apart from the gcells round the net's own pins on a
+memory (``eco_local_guides``; checked on these three nets in a session of
+its own, not routed yet).
+
+A second round on these wires (clock slew repair to 58.3 ps at SS, 15
+resizes and five pin swaps for setup, 10 hold buffers, 60 touched nets) was
+started and stopped after the router's first pass (2,428 markers), because
+it would have kept the three shorts. The round also lacks a slew and
+capacitance repair on the extracted wires, which the 26 slew misses need.
+
+So the dematcher's final database is still the sixth pass's router
+database, and ``PARTITION_ECO`` still leaves the dematcher out. What the
+next run of the round needs is the memory-free guides, a second round that
+repairs slew and capacitance as well as setup and hold on the extracted
+wires, and repeaters for the long new nets sized on their box rather than
+on wire load models.

@@ -44,3 +44,37 @@ within 100 ps until the partitions' own spread is smaller. The dematcher's
 third tree trial (``runs/dm_dematcher/clock_tree.rst``) puts its register
 groups within 324 to 343 ps of its pin, which is where that is to come
 from.
+
+What sets the flat skew (eighth pass reading)
+---------------------------------------------
+
+The arrivals of the seventh pass's run (``build/checks_timing/clock_skew/SS/arrivals.tsv``)
+and the lane's own clock paths (the lane's final database with its SPEF, in
+a session of its own, ``report_checks -format full_clock_expanded``) were
+read again to find the sinks at either end. No level was changed or
+measured again after it. The flat skew of 117.3 ps runs from the lanes'
+earliest sinks to one memory clock pin of the dematcher:
+
+* Each lane's earliest 30 sinks are the flops of ``u_rows/g_field[14]``
+  (437.8 to 440.6 ps), 40 ps before the lane's next sinks and 64 ps before
+  its mean of 504 ps. Their gate hangs on ``clkslew_split_21414``, a copy
+  that the lane's clock slew repair made of a driver high in the tree, so
+  the gate's clock arrives at 209.8 ps inside the lane where its
+  neighbour ``g_field[13]``'s arrives at 288.2 ps through a leaf buffer and
+  three levelling buffers.
+* The dematcher's latest sink is ``u_drain/u_buffer1/u_regfile/rclk`` at
+  555.1 ps, 18 ps after the next (its ``wclk``, 537.1 ps) and 54 ps after the
+  dematcher's mean of 501.5 ps. The memory levelling in front of it counts
+  18 ps a delay buffer, which the buffer exceeds in front of a 25 fF pin
+  (``runs/dm_dematcher/clock_tree.rst``).
+* The top's own registers lie at 442.6 to 466.5 ps, about 50 ps before the
+  partitions' means, because the top balances them to its own target
+  (540 ps on placement estimates), which its routed wires bring in early.
+
+Without the lanes' ``g_field[14]`` flops and that one memory pin, the sinks
+lie at 442.6 to 537.1 ps (94.5 ps). So the fix is three small ones, one per
+level: level the lanes' ``g_field[14]`` gate again, take a delay buffer out
+in front of the dematcher's late memory pin, and move the top's registers'
+target to the partitions' mean. The lane's fix changes a signed-off
+partition, so it comes with a new lane sign-off; none was made in this
+pass.

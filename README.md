@@ -23,15 +23,21 @@ in the sixth pass. That database is still its final one. Its sign-off run
 passes every class but three: setup (-97.2 ps on 48 endpoints), hold at FF
 (-9.3 ps on 13 endpoints), slew on 83 pins and clock slew on 18 pins
 (`runs/dm_dematcher/signoff.txt`). The repair on the routed database, which
-mends such misses on the lane, does not work on the dematcher: its new nets
-go round the untouched wires in copy A's corner, with an incremental global
-route (setup -1,844 ps on the new wires) and, in the seventh pass, with a
-plain one (-315.1 ps). A second repair at global route, tried in the
-seventh pass, reached +31.1 ps and +15.5 ps on its estimate, but its route
-stalled at 275 to 337 markers and was taken out again
-(`runs/dm_dematcher/eco.rst`). Its tree misses its budget (384 to 403 ps
-against 325 +- 20 ps). A third tree trial puts the register groups at 324
-to 343 ps and is the base of the next route
+mends such misses on the lane, has not yet given the dematcher a usable
+database (`runs/dm_dematcher/eco.rst`). Its new nets went round the
+untouched wires in copy A's corner with an incremental global route (setup
+-1,844 ps on the new wires) and with a plain one (-315.1 ps), a second
+repair at global route stalled at 275 markers, and in the eighth pass a
+round that routes the whole netlist again read -98.9 ps on its new global
+route. A round that holds the untouched cells in place and routes each
+touched net inside its own pins' box routed clean in 22 passes and took
+setup to -70.8 ps on 13 endpoints, with hold met and 26 slew misses, but its
+guides crossed two memories, where the router drew three M4 wires over
+their supply pins, so sign-off failed LVS on it. The guides now leave the
+memories out, and the second round now repairs slew too; neither has been
+routed yet. Its tree misses its budget (384 to 403 ps against 325 +- 20 ps).
+A third tree trial met it at the tree stage, but on global-route wires its
+root read 216 ps of slew, so it is not in the flow
 (`runs/dm_dematcher/clock_tree.rst`).
 
 The top was clocked and routed again in the seventh pass, on the sixth
@@ -44,7 +50,9 @@ hold +9.1 ps in both modes, and DRC, LVS and clock slew now pass. Over the
 final netlists, flat timing misses only on the dematcher's own paths, flat
 insertion is 555.1 ps at SS (limit 595), the top's own registers lie
 within 23.8 ps (limit 40), and flat skew over all sinks is 117.3 ps at SS
-(limit 100), set by each partition's own 95 ps spread (`runs/flat_timing`).
+(limit 100), from each lane's `u_rows/g_field[14]` flops, whose gate a
+clock slew repair hung high in the lane's tree, to one memory clock pin of
+the dematcher (`runs/flat_timing`).
 
 Revision B1, the RX amplitude bus moved to the north edge, is a script on
 the routed base top (`make b1`, `eco/`). On the seventh pass's top its
@@ -83,6 +91,7 @@ figure that rests on them is an estimate. The runs are in
 | lane hold slack after the tree (FF) | no worse than 0 | +8.4 ps (1,722 hold buffers, memories in the registers' window) | same |
 | lane slack, routed (sign-off) | 0 | setup +14.8 ps, hold +4.7 ps at FF; clock slew 41.9 ps at TT against 60; clock skew 81.3 ps; `SIGNOFF PASS`, and the release run passes too | `make signoff-verdict-dm_lane THREADS=4`, fifth pass, and again on the sixth pass's rebuild; `signoff run signoff/dm_lane.toml --release -j 3`, seventh pass; `runs/dm_lane/signoff.txt` |
 | dematcher slack, routed (sign-off) | 0 | setup -97.2 ps (48 endpoints, func SS), hold -9.3 ps at FF (13 endpoints); clock slew 71.3 ps at TT on 18 pins; 83 pins over the slew limit at SS; the router's database, without the repair on it | `make dm_dematcher-final dm_dematcher-abstract`, `signoff run signoff/dm_dematcher.toml -j 8 --record`, sixth pass, `runs/dm_dematcher/signoff.txt` |
+| dematcher, repair round in each net's box (not final) | 0 | setup -70.8 ps (13 endpoints), hold met, 26 slew pins at SS, clock slew 67.5 ps on 14 pins at TT; 0 router markers, but 3 M4 shorts over two memories (routing and LVS fail) | round 1 by hand in the dematcher's build, finished in a scratch build, sign-off in a scratch copy of the configuration, eighth pass, `runs/dm_dematcher/eco.rst`, `runs/dm_dematcher/eco_local_round1_signoff.txt` |
 | dematcher setup / hold after the tree | as above | -29.9 ps (one endpoint) / +1.4 ps (2,190 hold buffers), regrouped | `make dm_dematcher-cts`, `runs/dm_dematcher/regroup.rst` |
 | top slack, routed (sign-off) | 0 | setup +36.3 ps, hold +9.1 ps, both modes; clock slew, DRC and LVS pass; open on IR (tool row) and levels | `make top-final THREADS=4` on the sixth pass's partition views, `signoff run signoff/dm_top.toml -j 7 --record`, seventh pass, `runs/dm_top/seventh_pass.txt` |
 | flat clock insertion | at most 595 ps | 555.1 ps at SS (all clk sinks), 355.2 ps at FF, seventh pass (third pass 719.6 ps) | `make clock-skew`, `runs/flat_timing` |
@@ -103,34 +112,36 @@ Each failing check is a row in `signoff/pending`. The sixth pass's
 sign-off run of the dematcher is kept in `runs/dm_dematcher/signoff.txt`,
 the seventh pass's sign-off run of the top in `runs/dm_top/seventh_pass.txt`,
 B1's in `runs/dm_top_b1/seventh_pass.rst`, and the flat timing and flat
-clock figures in `runs/flat_timing`. The seventh pass ran no command that
-rebuilds every level from a clean checkout (`make signoff`): the figures
-come from the stage targets named in the table, on one build.
+clock figures in `runs/flat_timing`. Neither the seventh nor the eighth
+pass ran the command that rebuilds every level from a clean checkout
+(`make signoff`): the figures come from the stage targets named in the
+table, on one build. The eighth pass changed no level's final database.
 
 ## Known weaknesses
 
-These are open after the seventh pass through the flow:
+These are open after the eighth pass through the flow:
 
-* The dematcher's repair on its routed database does not work. Its first
-  round on the router's wires took setup from -97.2 ps to +0.9 ps and hold
-  from -11.4 ps to +10.0 ps on its own estimate, but the nets it touched
-  went round the untouched wires in copy A's corner, and the new wires read
-  setup -1,844 ps with an incremental global route and -315.1 ps with a
-  plain one. A second repair at global route, after the clock repair, left
-  58 global-route overflows where the sixth pass's had 24, and its detailed
-  route stalled at 275 to 337 markers (`runs/dm_dematcher/eco.rst`). The
-  final database is therefore the sixth pass's router database, with setup
-  -97.2 ps, hold -9.3 ps at FF, clock slew 71.3 ps on 18 pins and 83 data
-  pins over the slew limit. What is left to try is a round that routes the
-  whole repaired netlist again, and a repair at global route that leaves
-  room in copy A's corner and beside the spine's root.
+* The dematcher's repair on its routed database has not yet given it a
+  usable database. With an incremental or a plain global route its new
+  nets went round the untouched wires (setup -1,844 ps and -315.1 ps on the
+  new wires); routing the whole netlist again read -98.9 ps on its new
+  global route; routing only the touched nets inside their own pins' box,
+  with the other cells held in place, took setup from -97.2 ps to -70.8 ps
+  and cleared hold, but its guides crossed two memories and the router drew
+  three M4 wires over their supply pins, which the router did not report
+  and sign-off's routing and LVS checks did (`runs/dm_dematcher/eco.rst`).
+  The guides now leave the memories out and the second round repairs slew
+  as well; that is the next run. Its worst path, from a table entry control
+  into `u_table/tbl_rdata`, runs through repeaters that the repair sized on
+  wire load models.
 * The dematcher's tree misses its budget: its register groups lie at 384 to
-  403 ps from its pin at SS against 325 +- 20 ps. Gates on taps of their own
-  gained 15 ps in a trial. A third trial, with gate taps beside their gates,
-  leaf buffers below them and a line without repeaters, put them at 324 to
-  343 ps at the clock tree stage, with 2,388 hold buffers (9% more), and is
-  not routed yet (`runs/dm_dematcher/clock_tree.rst`). The dematcher's
-  utilization is 51.7% routed against the 46% sizing.
+  403 ps from its pin at SS against 325 +- 20 ps. A third trial, with gate
+  taps beside their gates, leaf buffers below them and a line without
+  repeaters, put them at 324 to 343 ps at the clock tree stage, but on
+  global-route wires its root read 216 ps of slew, and the clock repair
+  left 103 ps at the worst sink after 36 edits, so the line needs its
+  repeaters or upper-layer wires first (`runs/dm_dematcher/clock_tree.rst`).
+  The dematcher's utilization is 51.7% routed against the 46% sizing.
 * The scan chains are stitched by nearest neighbour from `scan_in`, so a
   chain can end far from `scan_out` (395 um in the dematcher). The repair's
   port repeaters mend the timing of such a net, but the stitch does not yet
@@ -138,10 +149,14 @@ These are open after the seventh pass through the flow:
 * The top's IR check draws each hardened partition's whole current at one
   column at its centre, on each of its M6 supply pins, so nearly all of the
   drop at the dematcher falls in 2.7 um of its own pin (2.02% VDD and
-  1.92% VSS, seventh pass). The row is a tool row, and the dematcher's own
+  1.92% VSS, seventh pass, and the same with signoff 1.6d in the eighth). The row is a tool row, and the dematcher's own
   IR check and the top's on its own cells stand in for it.
-* Flat skew over all clk sinks is 117.3 ps at SS against 100, because each
-  partition spreads its own sinks by about 95 ps (`runs/flat_timing`).
+* Flat skew over all clk sinks is 117.3 ps at SS against 100. Its ends are
+  each lane's `u_rows/g_field[14]` flops, 78 ps early because the lane's
+  clock slew repair hung their gate on a copy of a driver high in the tree,
+  and the dematcher's `u_drain/u_buffer1/u_regfile/rclk`, 18 ps after any
+  other sink; without them the sinks lie within 94.5 ps
+  (`runs/flat_timing`). The lane's fix needs a new lane sign-off.
 * The top and B1 are signed off against the sixth pass's dematcher, so
   both are built again once the dematcher changes, and B1 has not been run
   on a closed base.
