@@ -8,7 +8,10 @@ PARTITION_THREADS ?= 4
 # the untouched nets' wires and go round them, with an incremental or a
 # plain global route (setup -1,844 and -315.1 ps on the new wires,
 # runs/dm_dematcher/eco.rst). Its repair is made at global route instead,
-# and its final stage takes the router's own database.
+# and its final stage takes the router's own database. The round in each
+# touched net's box (the settings below) routed clean but crossed two
+# memories in its first run, and joins this list once it signs off
+# (PARTITION_ECO="dm_lane dm_dematcher" runs it).
 PARTITION_ECO ?= dm_lane
 
 # Settings of the repair on the routed database, by partition
