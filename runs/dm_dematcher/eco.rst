@@ -300,7 +300,7 @@ Eighth pass: a round that routes the whole netlist again, and one that routes th
 
 Both rounds were run on the sixth pass's router database (the final
 database of the seventh pass too), from the flow's own scripts, with the
-round started by hand in the dematcher's build folder (``make -C
+round started through the flow's run target in the dematcher's build folder (``make -C
 $FLOW_HOME ... run RUN_SCRIPT=flow/scripts/partition_eco.tcl``, the command
 that ``make dm_dematcher-eco`` gives, since the folder holds no global-route
 database for ``make`` to date the route by). The route mode is

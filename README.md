@@ -91,7 +91,7 @@ figure that rests on them is an estimate. The runs are in
 | lane hold slack after the tree (FF) | no worse than 0 | +8.4 ps (1,722 hold buffers, memories in the registers' window) | same |
 | lane slack, routed (sign-off) | 0 | setup +14.8 ps, hold +4.7 ps at FF; clock slew 41.9 ps at TT against 60; clock skew 81.3 ps; `SIGNOFF PASS`, and the release run passes too | `make signoff-verdict-dm_lane THREADS=4`, fifth pass, and again on the sixth pass's rebuild; `signoff run signoff/dm_lane.toml --release -j 3`, seventh pass; `runs/dm_lane/signoff.txt` |
 | dematcher slack, routed (sign-off) | 0 | setup -97.2 ps (48 endpoints, func SS), hold -9.3 ps at FF (13 endpoints); clock slew 71.3 ps at TT on 18 pins; 83 pins over the slew limit at SS; the router's database, without the repair on it | `make dm_dematcher-final dm_dematcher-abstract`, `signoff run signoff/dm_dematcher.toml -j 8 --record`, sixth pass, `runs/dm_dematcher/signoff.txt` |
-| dematcher, repair round in each net's box (not final) | 0 | setup -70.8 ps (13 endpoints), hold met, 26 slew pins at SS, clock slew 67.5 ps on 14 pins at TT; 0 router markers, but 3 M4 shorts over two memories (routing and LVS fail) | round 1 by hand in the dematcher's build, finished in a scratch build, sign-off in a scratch copy of the configuration, eighth pass, `runs/dm_dematcher/eco.rst`, `runs/dm_dematcher/eco_local_round1_signoff.txt` |
+| dematcher, repair round in each net's box (not final) | 0 | setup -70.8 ps (13 endpoints), hold met, 26 slew pins at SS, clock slew 67.5 ps on 14 pins at TT; 0 router markers, but 3 M4 shorts over two memories (routing and LVS fail) | round 1 through the flow's run target in the dematcher's build, finished in a scratch build, sign-off in a scratch copy of the configuration, eighth pass, `runs/dm_dematcher/eco.rst`, `runs/dm_dematcher/eco_local_round1_signoff.txt` |
 | dematcher setup / hold after the tree | as above | -29.9 ps (one endpoint) / +1.4 ps (2,190 hold buffers), regrouped | `make dm_dematcher-cts`, `runs/dm_dematcher/regroup.rst` |
 | top slack, routed (sign-off) | 0 | setup +36.3 ps, hold +9.1 ps, both modes; clock slew, DRC and LVS pass; open on IR (tool row) and levels | `make top-final THREADS=4` on the sixth pass's partition views, `signoff run signoff/dm_top.toml -j 7 --record`, seventh pass, `runs/dm_top/seventh_pass.txt` |
 | flat clock insertion | at most 595 ps | 555.1 ps at SS (all clk sinks), 355.2 ps at FF, seventh pass (third pass 719.6 ps) | `make clock-skew`, `runs/flat_timing` |
