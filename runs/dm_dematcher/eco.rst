@@ -309,8 +309,10 @@ database for ``make`` to date the route by). The route mode is
 A round that routes the whole netlist again
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Mode ``reroute_all``, 12 threads, with setup and hold margins of 20 and
-15 ps. The round repaired on the router's extracted wires as before (the
+Mode ``reroute_all``, 11 threads, with setup and hold margins of 20 and
+15 ps. It ran in a first form of the script (``ECO_REROUTE_ALL=1``, which
+also wrote the new global route's database and its slack), since folded
+into ``ECO_ROUTE_MODE``. The round repaired on the router's extracted wires as before (the
 root's copy beside the root, one levelling buffer upsized three times, 78
 buffers and 21 resizes for slew and capacitance, 66 cells resized and nine
 pin swaps for setup, 615 hold buffers for the 15 ps margin), took up every
