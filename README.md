@@ -33,7 +33,7 @@ route. A round that holds the untouched cells in place and routes each
 touched net inside its own pins' box routed clean in 22 passes and took
 setup to -70.8 ps on 13 endpoints, with hold met and 26 slew misses, but its
 guides crossed two memories, where the router drew three M4 wires over
-their supply pins, so sign-off failed LVS on it. The guides now leave the
+their supply pins, so sign-off failed routing and LVS on it. The guides now leave the
 memories out, and the second round now repairs slew too; neither has been
 routed yet. Its tree misses its budget (384 to 403 ps against 325 +- 20 ps).
 A third tree trial met it at the tree stage, but on global-route wires its
