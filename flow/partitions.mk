@@ -117,7 +117,7 @@ $(1)-eco: $(1)-route
 	    RUN_LOG_NAME_STEM=5_4_eco $(call partition_eco_args,$(1)) || exit 1; \
 	  echo $$$$digest > $$$$results/.eco_inputs; \
 	fi; \
-	post=$$$$( ($(call partition_eco_settings,$(1)) cat flow/scripts/partition_eco_post.tcl flow/scripts/partition_eco_extract.tcl flow/scripts/eco_round.tcl flow/scripts/clock_slew_repair.tcl $$$$results/5_4_eco.odb) | sha256sum | cut -d' ' -f1); \
+	post=$$$$( ($(call partition_eco_settings,$(1)) cat flow/scripts/partition_eco_post.tcl flow/scripts/partition_eco_extract.tcl flow/scripts/eco_round.tcl flow/scripts/clock_slew_repair.tcl flow/scripts/clock_level.tcl flow/scripts/clock_balance.tcl $$$$results/5_4_eco.odb) | sha256sum | cut -d' ' -f1); \
 	if [ ! -f $$$$results/5_5_eco.odb ] || [ "$$$$post" != "$$$$(cat $$$$results/.eco_post_inputs 2>/dev/null)" ]; then \
 	  rm -f $$$$results/5_5_eco.odb $$$$results/5_5_eco.spef; \
 	  $(call partition_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_eco_post.tcl \

@@ -32,13 +32,18 @@ set clock_limit [expr {[info exists ::env(CLOCK_SLEW_REPAIR_PS)] ? $::env(CLOCK_
 set clock_cells [lsearch -all -inline -not $::env(DONT_USE_CELLS) ICG*]
 set clock_nets [clock_slew_repair $clock_limit $clock_cells 1 1]
 
+# clock groups and memory clock pins outside the partition's window on the
+# extracted wires (clock_level.tcl)
+source [file dirname [info script]]/clock_level.tcl
+set level_edits [clock_level_routed 1]
+
 lassign [eco_slack] setup hold
 set slew_pins [sta::max_slew_violation_count]
 set cap_pins [sta::max_capacitance_violation_count]
-puts [format "after round 1: setup %.1f ps, hold %.1f ps, %d clock nets over the slew limit, %d pins over the slew limit, %d over the capacitance limit" \
-  $setup $hold $clock_nets $slew_pins $cap_pins]
+puts [format "after round 1: setup %.1f ps, hold %.1f ps, %d clock nets over the slew limit, %d pins over the slew limit, %d over the capacitance limit, %d clock groups or memory pins outside the window" \
+  $setup $hold $clock_nets $slew_pins $cap_pins $level_edits]
 report_tns -digits 1
-if {$setup >= 0 && $hold >= 0 && $clock_nets == 0 && $slew_pins == 0 && $cap_pins == 0} {
+if {$setup >= 0 && $hold >= 0 && $clock_nets == 0 && $slew_pins == 0 && $cap_pins == 0 && $level_edits == 0} {
   puts "eco round 2: not needed"
   file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_5_eco.odb
   exit
@@ -51,7 +56,10 @@ remove_fillers
 # models (EST-0027), so their wires can leave pins over the slew limit
 # (26 at SS after the dematcher's local round, runs/dm_dematcher/eco.rst):
 # this round repairs slew and capacitance on the extracted wires first.
+# The clock groups are levelled before any other edit, so that the clock
+# slew repair and the timing repair see the levelled tree.
 eco_round 2 {
+  clock_level_routed
   clock_slew_repair $clock_limit $clock_cells
   repair_design_helper
   repair_timing_helper -setup
