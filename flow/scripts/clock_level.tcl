@@ -104,7 +104,11 @@ proc clock_level_insert_before { iterm name } {
   [$delay findITerm A] connect $input
   [$delay findITerm Y] connect $net
   $iterm connect $net
-  $delay setLocation {*}[[$iterm getInst] getLocation]
+  # beside the pin: a memory's origin can lie tens of um from its clock pin,
+  # and the lane's first run with the buffer there hung 38 fF of wire on it
+  # (84 ps to the pin, hold -70.0 ps at FF into the memory's write data)
+  set box [$iterm getBBox]
+  $delay setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $delay setPlacementStatus PLACED
 }
 
