@@ -18,18 +18,18 @@ dm_lane,bench_tx_amplitudes_per_clock,12
 dm_lane,bench_tx_latency_clocks,8
 dm_lane,bench_workload_end_ns,70012.2
 dm_lane,bench_workload_start_ns,66863.6
-dm_lane,cell_area_um2,2462.66
+dm_lane,cell_area_um2,2433.2
 dm_lane,core_area_um2,12453.2
 dm_lane,die_area_um2,12949.8
 dm_lane,excepted_endpoints,0
 dm_lane,exceptions,2
-dm_lane,hold_slack_ns,0.005183
+dm_lane,hold_slack_ns,0.004208
 dm_lane,period_ns,1.015
-dm_lane,power_mw,17.9951
-dm_lane,setup_slack_ns,0.008958
+dm_lane,power_mw,18.0306
+dm_lane,setup_slack_ns,0.014763
 dm_lane,synth_cells,17860
 dm_lane,timed_endpoints,6718
-dm_lane,wire_length_um,227771
+dm_lane,wire_length_um,227473
 dm_top,bench_cycles,69778
 dm_top,bench_rx_amplitudes_per_clock,12
 dm_top,bench_rx_latency_clocks,9
