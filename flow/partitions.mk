@@ -17,8 +17,14 @@ PARTITION_ECO ?= dm_lane
 # Settings of the repair on the routed database, by partition
 # (ECO_ROUTE_MODE in flow/scripts/eco_round.tcl). The dematcher's touched
 # nets are routed inside their own pins' box, with only new and resized
-# cells moved, and its setup repair keeps 10 ps for the new wires.
-PARTITION_ECO_ARGS_dm_dematcher ?= ECO_ROUTE_MODE=local SETUP_SLACK_MARGIN=10
+# cells moved, and its setup repair keeps 10 ps for the new wires. Its
+# second round levels the clock groups to 30 ps round the flops' mean, not
+# the specification's 20: on the first local round's wires 20 ps meant 38
+# clock edits in the first pass (49 in all) and 30 ps 13, every touched net
+# costs router passes at about 10 minutes each there, and the flat window
+# needs only the late memory pins and the earliest groups
+# (runs/dm_dematcher/eco.rst).
+PARTITION_ECO_ARGS_dm_dematcher ?= ECO_ROUTE_MODE=local SETUP_SLACK_MARGIN=10 CLOCK_LEVEL_WINDOW_PS=30
 partition_eco_args = $(PARTITION_ECO_ARGS_$(1))
 # the settings, where a partition has any, join the digests of the rounds
 partition_eco_settings = $(if $(call partition_eco_args,$(1)),echo "$(call partition_eco_args,$(1))";)
