@@ -78,3 +78,31 @@ in front of the dematcher's late memory pin, and move the top's registers'
 target to the partitions' mean. The lane's fix changes a signed-off
 partition, so it comes with a new lane sign-off; none was made in this
 pass.
+
+Ninth pass: the lane levelled again on its routed wires
+--------------------------------------------------------
+
+The lane's second repair round now levels its clock groups and memory
+clock pins on the extracted wires (``runs/dm_lane/clock_level.rst``), and
+the lane signed off again with an internal clock skew of 38.1 ps. ``make
+clock-skew TIMING_SESSIONS=3`` then linked that lane's final netlist and
+SPEF with the seventh pass's top and the sixth pass's dematcher, which were
+not changed (``ninth_lane_run/clock_skew_summary.txt``). This combination is
+not a final build: the top was balanced to the lane's old views.
+
+================================ ================ ================
+figure (SS)                      seventh pass     ninth pass lane
+================================ ================ ================
+lanes' sinks                     437.8 to 534.9   480.9 to 521.2
+dematcher's sinks                459.7 to 555.1   459.7 to 555.1
+top's own registers              442.6 to 466.5   442.6 to 466.5
+skew, all clk sinks              117.3 ps         112.4 ps
+skew, all clk sinks (FF)         71.7 ps          71.7 ps
+================================ ================ ================
+
+The lanes no longer set either end. The window now runs from the top's
+``u_unpacker`` registers (442.6 ps) to the dematcher's
+``u_drain/u_buffer1/u_regfile/rclk`` (555.1 ps); the dematcher's next
+latest sinks are its ``wclk`` (537.1 ps) and ``u_buffer0``'s ``rclk``
+(532.5 ps). The dematcher's second repair round levels those memory pins
+to 30 ps round its flops' mean; it has not run on a final database yet.
