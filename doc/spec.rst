@@ -618,7 +618,14 @@ arrival at SS lies more than 10 ps before the latest group's. The tree
 builder balances gated against free branches only coarsely, and in the lane
 one engine gate's flops came 80 ps after the rest. Hold is repaired after
 the levelling, and what remains after routing is repaired on the routed
-database, whose changed nets are routed again.
+database, whose changed nets are routed again. The second round of that
+repair reads the first round's extracted wires and levels the groups and
+the memory clock pins again before any other edit: one more than 20 ps
+before the mean of all flops gets a buffer in front, and one more than
+20 ps after it loses a levelling delay buffer that drives it alone (30 ps
+in the dematcher, where each touched net costs router passes). The first
+round's clock slew repair had moved one lane gate 78 ps early by splitting
+the leaf net it hung on.
 
 The dematcher is 407 um long, and a tree from its clock pin alone took
 457 ps. Its tree therefore starts from a spine: the clock pin in the middle
