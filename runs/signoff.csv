@@ -45,7 +45,7 @@ dm_top,exceptions,19
 dm_top,hold_slack_ns,0.009061
 dm_top,max_delays_ns,9.015
 dm_top,period_ns,1.015
-dm_top,power_mw,116.365
+dm_top,power_mw,116.476
 dm_top,setup_slack_ns,0.036325
 dm_top,synth_cells,7923
 dm_top,timed_endpoints,5407
