@@ -95,6 +95,11 @@ dm_top_b1    B1 on the seventh pass's top           routed       +36.1     0    
 dm_dematcher round routing the whole netlist again  global route -98.9     -690.4    -18.1       33       -       new wires for the long nets; stopped
 dm_dematcher round in its pins' box, round 1        ECO route    -70.8     -269.4    +0.1        -        0       22 passes; 3 shorts over 2 memories
 dm_dematcher third tree trial                       global route -72.9     -         -           39       -       root slew 216 ps; worst sink 103 ps
+dm_lane      clock groups levelled on routed wires  ECO route    +14.8     0         -70.0       -        0       memory buffer at the memory's origin; not used
+dm_lane      same, buffer beside the memory pin     routed       +14.8     0         +4.2        -        0       13 clock edits, 20 hold buffers; sign-off PASS
+dm_dematcher round in its box, guides off memories  ECO route    -         -         -           -        100     7,035 at pass 0; stalled from pass 20
+dm_top       rebuilt from synthesis, ninth lane     global route -70.2     -1558.8   -           -        -       before repair; repair looped 47 min, stopped
+dm_top       kept placement, ninth lane views       routed       +36.3     0         +9.1        0        0       same database; sign-off OPEN on ir, levels
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against

@@ -411,3 +411,26 @@ next run of the round needs is the memory-free guides, a second round that
 repairs slew and capacitance as well as setup and hold on the extracted
 wires, and repeaters for the long new nets sized on their box rather than
 on wire load models.
+
+Ninth pass: the first round again, guides clear of the memories
+----------------------------------------------------------------
+
+The first round ran again on the sixth pass's router database with the
+guides that leave every memory's outline out on M1 to M4, apart from the
+gcells round a net's own memory pins (``ECO_ROUTE_MODE=local``,
+``SETUP_SLACK_MARGIN=10``, 12 threads, by the commands that ``make
+dm_dematcher-eco`` gives). Its repair was the eighth pass's, edit for edit
+(110 hold buffers, 78 slew buffers, 55 resizes, 502 nets touched, 500 given
+guides), since only the guides changed. The detailed route started at half
+the eighth pass's markers and then fell more slowly:
+
+======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+pass    0       1       3       6       9       12      15      18      20      21
+======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+markers 7,035   2,170   1,011   747     636     501     281     143     101     100
+======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+From pass 9 on, each pass took 7 to 10 minutes with one or two threads
+busy, in a few windows, whose markers are mostly end-of-line keep-outs and
+shorts on M2 to M4 (pass 21: 51 end-of-line keep-outs, 19 shorts, 12
+spacing, 12 end-of-line, 6 cut spacing).

@@ -11,9 +11,14 @@ what is seen at its ports and registers in `doc/interface.rst`.
 
 ![Top level, placed](runs/dm_top/placement.png)
 
-The lane is signed off (`SIGNOFF PASS`, `runs/dm_lane/signoff.txt`), and
-its release run (`signoff run signoff/dm_lane.toml --release`) passed in the
-seventh pass. The dematcher and the top are not signed off.
+The lane is signed off (`SIGNOFF PASS`, `runs/dm_lane/signoff.txt`). In the
+ninth pass both rounds of its repair on the routed database ran again, the
+second now levelling its clock groups and memory clock pins on the first
+round's extracted wires (`runs/dm_lane/clock_level.rst`): it signed off
+again with an internal clock skew of 38.1 ps (81.3 ps before), and its
+release run (`signoff run signoff/dm_lane.toml --release -j 3 --out
+build/signoff/dm_lane_release`) passed again. The dematcher and the top are
+not signed off.
 
 The dematcher, redesigned in the fourth pass after its engine channel proved
 unroutable (`runs/dm_dematcher/route_cause.rst`), repairs slew, setup, hold
@@ -35,24 +40,38 @@ setup to -70.8 ps on 13 endpoints, with hold met and 26 slew misses, but its
 guides crossed two memories, where the router drew three M4 wires over
 their supply pins, so sign-off failed routing and LVS on it. The guides now leave the
 memories out, and the second round now repairs slew too; neither has been
-routed yet. Its tree misses its budget (384 to 403 ps against 325 +- 20 ps).
+routed yet. In the ninth pass the first round ran again with the guides
+clear of the memories: its router started at 7,035 markers (14,920 before)
+but stalled at about 100 from pass 20 on, at 7 to 10 minutes a pass, so
+the round and the second round, which would level the dematcher's clock
+groups to 30 ps of its flops' mean, have not given a final database in
+this pass either (`runs/dm_dematcher/eco.rst`). Its tree misses its budget (384 to 403 ps against 325 +- 20 ps).
 A third tree trial met it at the tree stage, but on global-route wires its
 root read 216 ps of slew, so it is not in the flow
 (`runs/dm_dematcher/clock_tree.rst`).
 
 The top was clocked and routed again in the seventh pass, on the sixth
 pass's partition views, with register clock pins far from their leaf
-buffer moved to a nearer leaf of their group. Its full sign-off run passes
-every class but IR, where the check draws the dematcher's current at its
-centre (a tool row, `runs/dm_top/ir_cause.rst`), and levels, which waits
-for the dematcher (`runs/dm_top/seventh_pass.txt`). Setup is +36.3 ps and
-hold +9.1 ps in both modes, and DRC, LVS and clock slew now pass. Over the
-final netlists, flat timing misses only on the dematcher's own paths, flat
-insertion is 555.1 ps at SS (limit 595), the top's own registers lie
-within 23.8 ps (limit 40), and flat skew over all sinks is 117.3 ps at SS
-(limit 100), from each lane's `u_rows/g_field[14]` flops, whose gate a
-clock slew repair hung high in the lane's tree, to one memory clock pin of
-the dematcher (`runs/flat_timing`).
+buffer moved to a nearer leaf of their group. In the ninth pass its cts,
+route and finish stages ran again from the same placement on the ninth
+pass's lane views, and gave the same database, netlist and DEF; only the
+merged GDS takes the new lane (`runs/dm_top/ninth_pass.txt`). A rebuild of
+the top from synthesis on those views stalled in its global-route repair on
+`tx_amp_data` (-70.2 ps on 26 endpoints before repair, where the kept
+placement reads -2.8 ps on 2) and was stopped, so `make top-final` from a
+clean build does not yet reproduce the top. The top's full sign-off run, on
+the ninth pass's lane, passes every class but IR, where the check draws the
+dematcher's current at its centre (a tool row, `runs/dm_top/ir_cause.rst`),
+and levels, which waits for the dematcher. Setup is +36.3 ps and hold
++9.1 ps in both modes, and DRC, LVS and clock slew pass. Over the final
+netlists (the ninth pass's lane, the sixth pass's dematcher, the top),
+flat timing misses only on the dematcher's own paths, flat insertion is
+555.1 ps at SS (limit 595), the top's own registers lie within 23.8 ps
+(limit 40), and flat skew over all sinks is 112.4 ps at SS (limit 100;
+117.3 ps in the seventh pass). The lanes' sinks now lie at 480.9 to
+521.2 ps, so the window runs from the top's `u_unpacker` registers
+(442.6 ps) to the dematcher's `u_drain/u_buffer1/u_regfile/rclk`
+(555.1 ps) (`runs/flat_timing`).
 
 Revision B1, the RX amplitude bus moved to the north edge, is a script on
 the routed base top (`make b1`, `eco/`). On the seventh pass's top its
