@@ -105,19 +105,19 @@ figure that rests on them is an estimate. The runs are in
 | mutants, control logic | 14 of 20 | top 15, lane 20, dematcher 17 of 20 | same |
 | four-state reset simulation | no control output unknown after reset | passes; fails on an RTL copy without the run reset | `make reset-xcheck reset-xcheck-bad` |
 | scan chains | one per partition, four at the top | lane 1,350 flops, dematcher 5,173 (regrouped), top chain 2 990 and chain 3 145 of its own | `flow/scripts/scan_insert.tcl`, `scan_chains.txt` beside each database |
-| scan shift simulation | every chain, final netlist | lane (1,350 flops) and dematcher (5,173 flops) pass on the sixth pass's final netlists; top (four chains of 2,700, 2,700, 6,076 and 145 flops) passes on the seventh pass's | `make scan-shift-NAME`, `make scan-shift-bad` |
+| scan shift simulation | every chain, final netlist | lane (1,350 flops) passes on the ninth pass's final netlist, dematcher (5,173 flops) on the sixth pass's; top (four chains of 2,700, 2,700, 6,076 and 145 flops) passes on the ninth pass's netlists | `make scan-shift-NAME`, `make scan-shift-bad` |
 | lane setup slack after the tree (SS) | no worse than -50 ps | +72.0 ps | `make dm_lane-cts`, `runs/README.rst` |
 | lane hold slack after the tree (FF) | no worse than 0 | +8.4 ps (1,722 hold buffers, memories in the registers' window) | same |
-| lane slack, routed (sign-off) | 0 | setup +14.8 ps, hold +4.7 ps at FF; clock slew 41.9 ps at TT against 60; clock skew 81.3 ps; `SIGNOFF PASS`, and the release run passes too | `make signoff-verdict-dm_lane THREADS=4`, fifth pass, and again on the sixth pass's rebuild; `signoff run signoff/dm_lane.toml --release -j 3`, seventh pass; `runs/dm_lane/signoff.txt` |
+| lane slack, routed (sign-off) | 0 | setup +14.8 ps, hold +4.2 ps at FF; clock slew 41.7 ps at TT against 60; clock skew 38.1 ps (81.3 ps before the levelling on routed wires); `SIGNOFF PASS`, and the release run passes too | round 1 by the commands of `make dm_lane-eco`, `make dm_lane-final dm_lane-abstract PARTITION_THREADS=4`, `signoff run signoff/dm_lane.toml -j 4 --record` and `signoff run signoff/dm_lane.toml --release -j 3 --out build/signoff/dm_lane_release`, ninth pass; `runs/dm_lane/signoff.txt`, `runs/dm_lane/clock_level.rst` |
 | dematcher slack, routed (sign-off) | 0 | setup -97.2 ps (48 endpoints, func SS), hold -9.3 ps at FF (13 endpoints); clock slew 71.3 ps at TT on 18 pins; 83 pins over the slew limit at SS; the router's database, without the repair on it | `make dm_dematcher-final dm_dematcher-abstract`, `signoff run signoff/dm_dematcher.toml -j 8 --record`, sixth pass, `runs/dm_dematcher/signoff.txt` |
 | dematcher, repair round in each net's box (not final) | 0 | setup -70.8 ps (13 endpoints), hold met, 26 slew pins at SS, clock slew 67.5 ps on 14 pins at TT; 0 router markers, but 3 M4 shorts over two memories (routing and LVS fail) | round 1 through the flow's run target in the dematcher's build, finished in a scratch build, sign-off in a scratch copy of the configuration, eighth pass, `runs/dm_dematcher/eco.rst`, `runs/dm_dematcher/eco_local_round1_signoff.txt` |
 | dematcher setup / hold after the tree | as above | -29.9 ps (one endpoint) / +1.4 ps (2,190 hold buffers), regrouped | `make dm_dematcher-cts`, `runs/dm_dematcher/regroup.rst` |
-| top slack, routed (sign-off) | 0 | setup +36.3 ps, hold +9.1 ps, both modes; clock slew, DRC and LVS pass; open on IR (tool row) and levels | `make top-final THREADS=4` on the sixth pass's partition views, `signoff run signoff/dm_top.toml -j 7 --record`, seventh pass, `runs/dm_top/seventh_pass.txt` |
-| flat clock insertion | at most 595 ps | 555.1 ps at SS (all clk sinks), 355.2 ps at FF, seventh pass (third pass 719.6 ps) | `make clock-skew`, `runs/flat_timing` |
-| top's own registers | within 40 ps | 23.8 ps at SS, 24.4 ps at FF (flat, seventh pass; 48.1 ps in the sixth); flat skew over all clk sinks 117.3 ps at SS, 71.7 ps at FF against 100 | same |
+| top slack, routed (sign-off) | 0 | setup +36.3 ps, hold +9.1 ps, both modes; clock slew, DRC and LVS pass; open on IR (tool row) and levels | the seventh pass's placement clocked and routed again on the ninth pass's lane views (settings of `make top-final THREADS=7`), `signoff run signoff/dm_top.toml -j 4 --record`, ninth pass, `runs/dm_top/ninth_pass.txt`; a rebuild from synthesis stalled at global route |
+| flat clock insertion | at most 595 ps | 555.1 ps at SS (all clk sinks), 355.2 ps at FF, ninth pass (third pass 719.6 ps) | `make clock-skew TIMING_SESSIONS=3`, `runs/flat_timing` |
+| top's own registers | within 40 ps | 23.8 ps at SS, 24.4 ps at FF (flat, ninth pass; 48.1 ps in the sixth); flat skew over all clk sinks 112.4 ps at SS (117.3 ps in the seventh pass), 71.7 ps at FF against 100 | same, `runs/flat_timing/ninth_lane_run` |
 | global route overflow | 0 | top 0 (seventh pass), lane 0, dematcher 24 after 15 extra passes (sixth pass, with the repair at global route; 58 with the seventh pass's second repair), cleared by the detailed route | `make dm_dematcher-grt`, `runs/dm_dematcher/eco.rst` |
 | detailed route violations | 0 | lane 0 (and 0 after both repair rounds), top 0 (seventh pass, 2 passes), dematcher 0 after 15 passes (18,685 at pass 0, 952 at pass 3; sixth pass); the seventh pass's second repair at global route stalled at 275 markers after 14 passes and was taken out (`runs/dm_dematcher/eco.rst`) | `make dm_lane-final`, `make dm_dematcher-final`, `make top-final` |
-| static IR drop | partitions 2%, top 1% | lane 0.58% (fifth pass); dematcher VDD 0.79%, VSS 0.62% (sixth pass); top 2.02% VDD, 1.92% VSS with the dematcher's current drawn at its centre (tool row, seventh pass, `runs/dm_top/ir_cause.rst`); 0.77% on the top's own cells in the fourth-pass trial | `signoff run signoff/NAME.toml`, `runs/NAME/signoff.txt` |
+| static IR drop | partitions 2%, top 1% | lane 0.55% (ninth pass); dematcher VDD 0.79%, VSS 0.62% (sixth pass); top 2.02% VDD, 1.92% VSS with the dematcher's current drawn at its centre (tool row, seventh pass, `runs/dm_top/ir_cause.rst`); 0.77% on the top's own cells in the fourth-pass trial | `signoff run signoff/NAME.toml`, `runs/NAME/signoff.txt` |
 | outline | 2:1 | 429.84 x 214.92 um, 2.000 | `make top-floorplan-check` |
 | partition utilization | 46% | lane 46.8% (routed, sign-off); dematcher 51.7% (routed, sign-off; 47% placed, with the 1,020 added row flops) | sign-off placement; `make top-floorplan-check` |
 | channels | at most 12 um | 11.664, 11.232, 10.8 um | `make top-floorplan-check` |
@@ -129,16 +129,18 @@ figure that rests on them is an estimate. The runs are in
 
 Each failing check is a row in `signoff/pending`. The sixth pass's
 sign-off run of the dematcher is kept in `runs/dm_dematcher/signoff.txt`,
-the seventh pass's sign-off run of the top in `runs/dm_top/seventh_pass.txt`,
+the ninth pass's sign-off run of the top in `runs/dm_top/ninth_pass.txt`,
 B1's in `runs/dm_top_b1/seventh_pass.rst`, and the flat timing and flat
-clock figures in `runs/flat_timing`. Neither the seventh nor the eighth
-pass ran the command that rebuilds every level from a clean checkout
-(`make signoff`): the figures come from the stage targets named in the
-table, on one build. The eighth pass changed no level's final database.
+clock figures in `runs/flat_timing`. No pass has yet run the command that rebuilds every level from a clean
+checkout (`make signoff`): the figures come from the stage targets named in
+the table, on one build. The dematcher's final database cannot be rebuilt
+by it as things stand (its repair on the routed database is not in
+`PARTITION_ECO`), and the top's rebuild from synthesis stalls (see above).
+The ninth pass changed the lane's final database and the top's merged GDS.
 
 ## Known weaknesses
 
-These are open after the eighth pass through the flow:
+These are open after the ninth pass through the flow:
 
 * The dematcher's repair on its routed database has not yet given it a
   usable database. With an incremental or a plain global route its new
@@ -150,7 +152,9 @@ These are open after the eighth pass through the flow:
   three M4 wires over their supply pins, which the router did not report
   and sign-off's routing and LVS checks did (`runs/dm_dematcher/eco.rst`).
   The guides now leave the memories out and the second round repairs slew
-  as well; that is the next run. Its worst path, from a table entry control
+  as well. With those guides the first round's router stalled at about 100
+  markers from pass 20 on, in a few windows that keep one or two threads
+  busy for 7 to 10 minutes a pass, so no round has reached sign-off. Its worst path, from a table entry control
   into `u_table/tbl_rdata`, runs through repeaters that the repair sized on
   wire load models.
 * The dematcher's tree misses its budget: its register groups lie at 384 to
@@ -170,12 +174,21 @@ These are open after the eighth pass through the flow:
   drop at the dematcher falls in 2.7 um of its own pin (2.02% VDD and
   1.92% VSS, seventh pass, and the same with signoff 1.6d in the eighth). The row is a tool row, and the dematcher's own
   IR check and the top's on its own cells stand in for it.
-* Flat skew over all clk sinks is 117.3 ps at SS against 100. Its ends are
-  each lane's `u_rows/g_field[14]` flops, 78 ps early because the lane's
-  clock slew repair hung their gate on a copy of a driver high in the tree,
-  and the dematcher's `u_drain/u_buffer1/u_regfile/rclk`, 18 ps after any
-  other sink; without them the sinks lie within 94.5 ps
-  (`runs/flat_timing`). The lane's fix needs a new lane sign-off.
+* Flat skew over all clk sinks is 112.4 ps at SS against 100. The lanes
+  no longer set either end since their groups are levelled on the routed
+  wires; the window runs from the top's `u_unpacker` registers (442.6 ps)
+  to the dematcher's `u_drain/u_buffer1/u_regfile/rclk` (555.1 ps), which
+  the dematcher's second round would level (`runs/flat_timing`).
+* The second round's clock slew repair runs after its levelling, so a leaf
+  net that it splits is not levelled again (the lane's round split
+  `clknet_0_g_pair[2].pair_clk`); the lane's skew of 38.1 ps includes it.
+* A rebuild of the top from synthesis on the ninth pass's lane views
+  stalled in its global-route repair: `tx_amp_data` read -70.2 ps on 26
+  endpoints before repair, and the repair removed and inserted the same
+  buffers for 47 minutes. The kept placement reads -2.8 ps on 2 there.
+  Nothing in the flow holds the placement of those paths yet, so `make
+  top-final` from a clean build does not reproduce the top
+  (`runs/dm_top/ninth_pass.txt`).
 * The top and B1 are signed off against the sixth pass's dematcher, so
   both are built again once the dematcher changes, and B1 has not been run
   on a closed base.
