@@ -100,6 +100,7 @@ dm_lane      same, buffer beside the memory pin     routed       +14.8     0    
 dm_dematcher round in its box, guides off memories  ECO route    -         -         -           -        100     7,035 at pass 0; stalled from pass 20
 dm_top       rebuilt from synthesis, ninth lane     global route -70.2     -1558.8   -           -        -       before repair; repair looped 47 min, stopped
 dm_top       kept placement, ninth lane views       routed       +36.3     0         +9.1        0        0       same database; sign-off OPEN on ir, levels
+dm_top_b1    B1 on the ninth pass's top             routed       +36.1     0         +8.0        -        0       33 top cells changed (0.38%); sign-off OPEN
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against

@@ -65,7 +65,7 @@ dm_top_b1,exceptions,19
 dm_top_b1,hold_slack_ns,0.007997
 dm_top_b1,max_delays_ns,9.015
 dm_top_b1,period_ns,1.015
-dm_top_b1,power_mw,116.37
+dm_top_b1,power_mw,116.481
 dm_top_b1,setup_slack_ns,0.036119
 dm_top_b1,synth_cells,7923
 dm_top_b1,timed_endpoints,5407

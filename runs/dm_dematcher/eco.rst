@@ -434,3 +434,22 @@ From pass 9 on, each pass took 7 to 10 minutes with one or two threads
 busy, in a few windows, whose markers are mostly end-of-line keep-outs and
 shorts on M2 to M4 (pass 21: 51 end-of-line keep-outs, 19 shorts, 12
 spacing, 12 end-of-line, 6 cut spacing).
+
+Its pass 22, the router's first on guide tiles, had stood at 20% with 100
+markers for over 45 minutes when the pass ended, so the round wrote no
+database. The second round, with the clock groups levelled to 30 ps round
+the flops' mean (``CLOCK_LEVEL_WINDOW_PS=30``, ``flow/partitions.mk``), has
+not run. A dry run of the levelling on the eighth pass's local round 1
+database (in a session of its own, edits not written) read the groups at
+355.6 to 434.0 ps and the memory clock pins at 398.3 to 462.1 ps around a
+mean of 406.0 ps; at 20 ps it made 49 edits in three passes and left the
+groups at 385.5 to 418.8 ps and the memory pins at 396.7 to 421.5 ps, with
+setup at -46.4 ps (from -70.8 ps) and hold at -3.2 ps on those wires before
+any timing repair.
+
+While the round ran, ``make handoff`` was started; its ``layout`` step
+rebuilt the dematcher's global route into its build folder and began its
+detailed route there, and was stopped before it wrote a database. The
+router's database of the sixth pass (``5_2_route.odb``) is unchanged; the
+folder now holds a global-route database dated after it, so the flow's own
+route target would route the dematcher again.

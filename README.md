@@ -123,9 +123,9 @@ figure that rests on them is an estimate. The runs are in
 | channels | at most 12 um | 11.664, 11.232, 10.8 um | `make top-floorplan-check` |
 | SLVT share | at most 35% | lane 23.7%, dematcher 23.5%, top 0.0% (routed, seventh pass's build) | `make vt-check` |
 | cells (first synthesis) | about 114,000 | 115,290 at LANE_PAIRS = 3 | `runs/cell_counts.rst` |
-| B1 amplitude ports (SS setup, FF hold) | RX input delay 528 ps, TX output delay 508 ps | RX +107.2 / +49.4 ps, TX +179.9 / +70.4 ps (base under the B1 budgets: RX +179.2 / +10.1 ps, TX +180.3 / +69.1 ps) | `make b1 b1-ports THREADS=2`, seventh pass, `runs/dm_top_b1/seventh_pass.rst` |
+| B1 amplitude ports (SS setup, FF hold) | RX input delay 528 ps, TX output delay 508 ps | RX +107.2 / +49.4 ps, TX +179.9 / +70.4 ps (base under the B1 budgets: RX +179.2 / +10.1 ps, TX +180.3 / +69.1 ps) | `make b1 b1-ports THREADS=2`, seventh pass, `runs/dm_top_b1/seventh_pass.rst`; the same in the ninth pass (`make b1 b1-ports b1-check THREADS=4`, `runs/dm_top_b1/ninth_pass.rst`) |
 | B1 changed instances | top 4%, each partition 1% | top 33 of 8,781 (0.38%), lanes and dematcher 0 | `make b1-check` |
-| B1 sign-off | SIGNOFF PASS | setup +36.1 ps, hold +8.0 ps; frozen, clocks, DRC and LVS pass; failed crossings on a stale configuration entry (removed, then passed alone); open on IR (tool row) and levels | `signoff run signoff/dm_top_b1.toml -j 4 --record`, seventh pass |
+| B1 sign-off | SIGNOFF PASS | setup +36.1 ps, hold +8.0 ps; frozen, crossings, clocks, DRC and LVS pass (28 checks); open on IR (tool row) and levels | `signoff run signoff/dm_top_b1.toml -j 4 --record`, ninth pass, `runs/dm_top_b1/ninth_pass.rst` |
 
 Each failing check is a row in `signoff/pending`. The sixth pass's
 sign-off run of the dematcher is kept in `runs/dm_dematcher/signoff.txt`,
