@@ -436,8 +436,8 @@ shorts on M2 to M4 (pass 21: 51 end-of-line keep-outs, 19 shorts, 12
 spacing, 12 end-of-line, 6 cut spacing).
 
 Its pass 22, the router's first on guide tiles, had stood at 20% with 100
-markers for over 45 minutes when the pass ended, so the round wrote no
-database. The second round, with the clock groups levelled to 30 ps round
+markers for over 45 minutes at the end of this pass, which stopped the
+run, so the round wrote no database. The second round, with the clock groups levelled to 30 ps round
 the flops' mean (``CLOCK_LEVEL_WINDOW_PS=30``, ``flow/partitions.mk``), has
 not run. A dry run of the levelling on the eighth pass's local round 1
 database (in a session of its own, edits not written) read the groups at
