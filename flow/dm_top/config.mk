@@ -63,6 +63,11 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+# The global router assigns layers by resistance for its critical nets.
+# Without it the rst_n repeater chain along the mid channel went to M2, at
+# 1.4 times the resistance that placement estimates, and the TX amplitude
+# outputs lost 80 ps between placement and global route.
+export ENABLE_RESISTANCE_AWARE = 1
 
 # placement
 export PLACE_DENSITY = 0.55
