@@ -75,14 +75,23 @@ proc eco_box_minus { box cut } {
 
 # Route guides over the box of a net's pins, widened by margin gcells on
 # each side, on every routing layer up to the top one, so that the detailed
-# router connects the pins inside that box. On the layers that a memory
-# blocks (its obstructions, M1 to M4), the guides leave out every memory's
-# outline apart from the gcells around the net's own pins on it: the first
-# run of this mode guided two nets over copy A's and copy B's low memories,
-# and the router drew M4 wires across their supply pins there, which the
-# detailed router did not report and the sign-off's routing and LVS checks
-# did (runs/dm_dematcher/eco.rst).
-proc eco_local_guides { net margin } {
+# router connects the pins inside that box. With clear_memories, the
+# guides on the layers that a memory blocks (its obstructions, M1 to M4)
+# leave out every memory's outline apart from the gcells around the net's
+# own pins on it: the first run of this mode guided two nets over copy A's
+# and copy B's low memories, and the router drew M4 wires across their
+# supply pins there, which the detailed router did not report and the
+# sign-off's routing and LVS checks did. Those guides on all 500 nets of
+# the dematcher's first round left its router at 100 markers for over 45
+# minutes in pass 22, where the plain box routed clean in 22 passes, so the
+# first round keeps the plain box and the second round takes up and routes
+# again, inside guides clear of the memories, every net whose wires the
+# first round drew over a memory (runs/dm_dematcher/eco.rst).
+# With tile, each guide is cut into tiles of that many gcells a side. The
+# router's guide-tile passes take every guide that touches a marker as one
+# worker, so a guide over a whole net's box made a worker of up to 60 by
+# 22 um that ran on one thread for over 30 minutes in the second round.
+proc eco_local_guides { net margin {clear_memories 1} {tile 0} } {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set grid [$block getGCellGrid]
@@ -144,7 +153,7 @@ proc eco_local_guides { net margin } {
     set layer [lindex $layers $index]
     set above [lindex $layers [expr {min($index + 1, [llength $layers] - 1)}]]
     set parts [list [list $x0 $y0 $x1 $y1]]
-    if {[$layer getRoutingLevel] <= 4} {
+    if {$clear_memories && [$layer getRoutingLevel] <= 4} {
       foreach macro $macros {
         set kept {}
         foreach part $parts {
@@ -156,21 +165,120 @@ proc eco_local_guides { net margin } {
     }
     foreach part $parts {
       lassign $part a0 b0 a1 b1
-      if {$a1 > $a0 && $b1 > $b0} {
-        set rect [odb::Rect]
-        $rect init $a0 $b0 $a1 $b1
-        odb::dbGuide_create $net $layer $above $rect 0
+      if {$a1 <= $a0 || $b1 <= $b0} {
+        continue
+      }
+      set step_x [expr {$tile > 0 ? $tile * $pitch_x : $a1 - $a0}]
+      set step_y [expr {$tile > 0 ? $tile * $pitch_y : $b1 - $b0}]
+      for {set u $a0} {$u < $a1} {incr u $step_x} {
+        for {set v $b0} {$v < $b1} {incr v $step_y} {
+          set rect [odb::Rect]
+          $rect init $u $v [expr {min($u + $step_x, $a1)}] [expr {min($v + $step_y, $b1)}]
+          odb::dbGuide_create $net $layer $above $rect 0
+        }
       }
     }
   }
   return 1
 }
 
+# Nets whose wires on M1 to M4 lie over a memory's outline anywhere but in
+# the gcell round one of the net's own pins on that memory. The router's
+# own routes keep off the memories there, since their guides never cover a
+# memory below M5; a net that the first local round guided over a memory
+# can cross its supply pins, which the detailed router does not report.
+proc eco_memory_crossings {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set pitch_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set pitch_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+    }
+  }
+  set crossings {}
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set own {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        lappend own [list [expr {[$box xMin] - $pitch_x}] [expr {[$box yMin] - $pitch_y}] \
+          [expr {[$box xMax] + $pitch_x}] [expr {[$box yMax] + $pitch_y}]]
+      }
+    }
+    set itr [odb::dbWirePathItr]
+    $itr begin $wire
+    set hit ""
+    while {$hit eq "" && [$itr getNextPath $path]} {
+      while {[$itr getNextShape $shape]} {
+        set rect [$shape cget -shape]
+        set layer [$rect getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 4} {
+          continue
+        }
+        set x0 [$rect xMin]
+        set y0 [$rect yMin]
+        set x1 [$rect xMax]
+        set y1 [$rect yMax]
+        foreach macro $macros {
+          lassign $macro m0 n0 m1 n1 name
+          if {$x0 >= $m1 || $x1 <= $m0 || $y0 >= $n1 || $y1 <= $n0} {
+            continue
+          }
+          # the part over the memory must lie round one of the net's pins
+          set c0 [expr {max($x0, $m0)}]
+          set d0 [expr {max($y0, $n0)}]
+          set c1 [expr {min($x1, $m1)}]
+          set d1 [expr {min($y1, $n1)}]
+          set near 0
+          foreach box $own {
+            lassign $box a0 b0 a1 b1
+            if {$c0 >= $a0 && $c1 <= $a1 && $d0 >= $b0 && $d1 <= $b1} {
+              set near 1
+            }
+          }
+          if {!$near} {
+            set hit [format "%s over %s on %s at (%.3f %.3f) to (%.3f %.3f) um" [$net getName] $name \
+              [$layer getName] [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}]]
+            break
+          }
+        }
+        if {$hit ne ""} {
+          break
+        }
+      }
+    }
+    if {$hit ne ""} {
+      puts "memory crossing: $hit"
+      lappend crossings [$net getName]
+    }
+  }
+  return $crossings
+}
+
 # One round of the repair: the repair commands, then detailed placement,
 # then the wires of every net whose pins changed or whose instances moved
 # are taken up and drawn again by the global and detailed routers, as
-# ECO_ROUTE_MODE says.
-proc eco_round {round repair} {
+# ECO_ROUTE_MODE says. In the local mode, clear_memories gives the touched
+# nets guides clear of the memories, in tiles of seven gcells, the router's
+# worker size (eco_local_guides), the nets named in
+# reroute are routed again as if touched, and after the route no net may
+# lie over a memory (eco_memory_crossings).
+proc eco_round {round repair {clear_memories 1} {reroute {}}} {
   global block incremental_route
   set mode [eco_route_mode]
   lassign [eco_snapshot $block] places_before pins_before
@@ -215,6 +323,13 @@ proc eco_round {round repair} {
       dict set touched $name 1
     }
   }
+  set rerouted 0
+  foreach name $reroute {
+    if {![dict exists $touched $name]} {
+      dict set touched $name 1
+      incr rerouted
+    }
+  }
   set rewired 0
   set names [dict keys $touched]
   if {$mode eq "reroute_all"} {
@@ -237,10 +352,10 @@ proc eco_round {round repair} {
       incr rewired
     }
     if {$mode eq "local"} {
-      incr guided [eco_local_guides $net 4]
+      incr guided [eco_local_guides $net 4 $clear_memories [expr {$clear_memories ? 7 : 0}]]
     }
   }
-  puts "eco round $round: [dict size $touched] nets touched, $rewired wires taken up, [llength $locked] cells held in place, $guided nets given local guides"
+  puts "eco round $round: [dict size $touched] nets touched ($rerouted of them only to be routed again), $rewired wires taken up, [llength $locked] cells held in place, $guided nets given local guides"
 
   if {$mode eq "incremental"} {
     $incremental_route -end_incremental -allow_congestion
@@ -260,6 +375,13 @@ proc eco_round {round repair} {
   puts "eco round $round: $markers detailed-route markers left"
   if {$markers > 0} {
     error "eco: the detailed route left $markers markers ($drc_report)"
+  }
+  if {$mode eq "local" && $clear_memories} {
+    set crossings [eco_memory_crossings]
+    puts "eco round $round: [llength $crossings] nets over a memory"
+    if {[llength $crossings] > 0} {
+      error "eco: [llength $crossings] nets lie over a memory after the route"
+    }
   }
 }
 

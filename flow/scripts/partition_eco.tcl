@@ -31,6 +31,9 @@ source [file dirname [info script]]/eco_round.tcl
 # leaves them alone: drivers of clock nets whose sinks see a slow transition
 # get the next drive strength. Clock gates may be upsized although repair
 # may not add them. Long port nets get repeaters (port_repeaters.tcl).
+# In the local route mode its touched nets are guided over their pins' box
+# on every layer, memories included; the second round routes again any
+# that the router drew over a memory (eco_round.tcl).
 source [file dirname [info script]]/clock_slew_repair.tcl
 source [file dirname [info script]]/port_repeaters.tcl
 eco_round 1 {
@@ -48,7 +51,7 @@ eco_round 1 {
   if {[catch {repair_timing_helper -hold} message]} {
     puts "hold repair stopped: $message"
   }
-}
+} 0
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -37,13 +37,20 @@ set clock_nets [clock_slew_repair $clock_limit $clock_cells 1 1]
 source [file dirname [info script]]/clock_level.tcl
 set level_edits [clock_level_routed 1]
 
+# In the local route mode, the first round's nets guided over a memory
+# (eco_round.tcl) are routed again inside guides clear of the memories.
+set crossings {}
+if {[eco_route_mode] eq "local"} {
+  set crossings [eco_memory_crossings]
+}
+
 lassign [eco_slack] setup hold
 set slew_pins [sta::max_slew_violation_count]
 set cap_pins [sta::max_capacitance_violation_count]
-puts [format "after round 1: setup %.1f ps, hold %.1f ps, %d clock nets over the slew limit, %d pins over the slew limit, %d over the capacitance limit, %d clock groups or memory pins outside the window" \
-  $setup $hold $clock_nets $slew_pins $cap_pins $level_edits]
+puts [format "after round 1: setup %.1f ps, hold %.1f ps, %d clock nets over the slew limit, %d pins over the slew limit, %d over the capacitance limit, %d clock groups or memory pins outside the window, %d nets over a memory" \
+  $setup $hold $clock_nets $slew_pins $cap_pins $level_edits [llength $crossings]]
 report_tns -digits 1
-if {$setup >= 0 && $hold >= 0 && $clock_nets == 0 && $slew_pins == 0 && $cap_pins == 0 && $level_edits == 0} {
+if {$setup >= 0 && $hold >= 0 && $clock_nets == 0 && $slew_pins == 0 && $cap_pins == 0 && $level_edits == 0 && [llength $crossings] == 0} {
   puts "eco round 2: not needed"
   file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_5_eco.odb
   exit
@@ -66,7 +73,7 @@ eco_round 2 {
   if {[catch {repair_timing_helper -hold} message]} {
     puts "hold repair stopped: $message"
   }
-}
+} 1 $crossings
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb

@@ -453,3 +453,90 @@ detailed route there, and was stopped before it wrote a database. The
 router's database of the sixth pass (``5_2_route.odb``) is unchanged; the
 folder now holds a global-route database dated after it, so the flow's own
 route target would route the dematcher again.
+
+Tenth pass: the eighth pass's first round, then a second round that routes its memory crossings again
+-------------------------------------------------------------------------------------------------------
+
+The first round keeps the plain box guides of the eighth pass, which routed
+clean in 22 passes, and the second round now finds every net whose wires
+lie on M1 to M4 over a memory's outline, apart from the gcells round its own
+pins there (``eco_memory_crossings`` in ``flow/scripts/eco_round.tcl``),
+takes up their wires and routes them again with the rest of its touched
+nets, inside guides clear of the memories. After its route the round fails
+if any net still lies over a memory. On the eighth pass's round-1 database
+the search names five nets, the three that sign-off found shorted and two
+M4 wires over the word buffers' register files (one of them,
+``u_table/net6741``, is also in the sixth pass's router database, which
+passes sign-off's routing and LVS checks, so the search is stricter than
+those checks):
+
+::
+
+  memory crossing: field_write_a\[4\] over u_rows_a/u_ram/u_low on M4 at (36.960 26.112) to (41.304 26.136) um
+  memory crossing: u_table/net6741 over u_drain/u_buffer0/u_regfile on M4 at (191.088 28.464) to (194.709 28.488) um
+  memory crossing: u_table/net12730 over u_rows_b/u_ram/u_low on M4 at (244.512 39.120) to (248.856 39.144) um
+  memory crossing: net12761 over u_rows_a/u_ram/u_low on M4 at (36.912 27.216) to (41.352 27.240) um
+  memory crossing: u_table/net12768 over u_drain/u_buffer1/u_regfile on M4 at (234.288 28.272) to (236.376 28.296) um
+
+On the sixth pass's router database it names only ``u_table/net6741``.
+
+The first round's database is the eighth pass's (``5_4_eco_r1a.odb`` and its
+extracted SPEF, made by the commands of ``make dm_dematcher-eco`` with 12
+threads); the script's first-round path is the one that made it, and it
+was not run again in this pass. The second round ran with 12 threads
+(``ECO_ROUTE_MODE=local SETUP_SLACK_MARGIN=10 CLOCK_LEVEL_WINDOW_PS=30``).
+Its repair on the first round's extracted wires:
+
+::
+
+  after round 1: setup -70.8 ps, hold 0.1 ps, 1 clock nets over the slew limit, 41 pins over the slew limit,
+    0 over the capacitance limit, 13 clock groups or memory pins outside the window, 5 nets over a memory
+  clock level round 0: 13 edits, flops' mean 406.0 ps, window +-30 ps
+  clock level round 1: 3 edits, flops' mean 406.4 ps, window +-30 ps
+  clock level round 2: 0 edits, flops' mean 406.5 ps, window +-30 ps
+  repair_timing -setup: final WNS +10.3 ps (10 resized, 4 pin swaps)
+  repair_timing -hold: 9 hold buffers, final WNS +10.0 ps
+  eco round 2: 78 nets touched (4 of them only to be routed again), 53 wires taken up,
+    48111 cells held in place, 76 nets given local guides
+
+The levelling put a buffer in front of 13 groups that were 30.7 to 50.4 ps
+before the flops' mean and took two levelling delays out of the late
+clock pins of ``u_drain/u_buffer1/u_regfile`` (442.8 and 462.1 ps; the
+read clock then read 437.6 ps and lost one more).
+
+The router fell as it did on the same input twice (the first run with the
+guides as one box a layer, the second with them cut into tiles):
+
+======= ======= ======= ======= ======= ======= =========================
+pass    0       1       2       3       4       5 (first guide-tile pass)
+======= ======= ======= ======= ======= ======= =========================
+markers 1,577   592     590     111     73      stalled
+======= ======= ======= ======= ======= ======= =========================
+
+Pass 5 is the router's first on guide tiles, which it runs once the markers
+are under 100: it takes every guide of a net in a marker that touches the
+marker as the box of one worker and merges the boxes that meet. A debugger
+on the running router read the box of the one worker still routing as
+(0, 5.13) to (104.88, 27.93) um, copy A's corner from the partition's west
+edge to past ``u_rows_a/u_ram/u_low`` (11.23 to 44.48 um), and that worker
+ran on one thread for the whole time, in the maze search of a single net.
+Two of the re-routed nets cross that memory: ``net12761`` (the round-1
+repeater ``wire12762`` at x = 61.3 um drives ``u_table/_1984_/A1`` at
+x = 4.0 um and six engine pins at x = 59 to 61 um) and
+``field_write_a[4]``. The memory blocks M1 to M4 over its whole outline
+(its obstructions) from y = 1.1 to 47.9 um, so within its guides such a net
+can cross only on M5 or M6. The first run was stopped after 31 minutes in
+pass 5, and the second run with tiles of seven gcells (3.99 um), the
+router's own worker size, after 66 minutes in pass 5: the tiles did not
+shrink the worker, since the merge joins every tile that meets another.
+Neither run wrote a database.
+
+So the dematcher's final database is still the sixth pass's router
+database. What the stall points at is the route of the nets that must cross
+a memory: inside guides that leave the memory out on M1 to M4, they have to
+climb to M5 or M6 over it, and the router's guide-tile pass gives that
+whole corner to one worker. A next attempt would route those few nets with
+the global router's own guides, which cross the memories on M5 and M6 as
+the sixth pass's route did, or would move the round-1 repeater that drives
+``u_table/_1984_`` across the memory to the memory's west side, before any
+other change.
