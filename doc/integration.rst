@@ -14,10 +14,10 @@ outline and its clock trees are the base's.
 The lane is signed off, and the dematcher and the top are not. Every figure below names the run
 that made it. In the sixth pass the dematcher was signed off as far as its
 open classes (setup, hold, slew and clock slew, ``runs/dm_dematcher/signoff.txt``).
-In the seventh pass the top was clocked and routed again on both
+In the tenth pass the top was rebuilt from synthesis on both
 partitions' final views, and its full sign-off run is open only on IR (a
-tool row) and on the dematcher's own verdict (``runs/dm_top/seventh_pass.txt``).
-B1 ran on that top (``runs/dm_top_b1/seventh_pass.rst``). Where a figure
+tool row) and on the dematcher's own verdict (``runs/dm_top/tenth_pass.txt``).
+B1 ran on that top (``runs/dm_top_b1/tenth_pass.rst``). Where a figure
 comes from an older run, the section says so. Timing is at SS for setup and at FF for hold, with 5% derates
 and 30 ps (setup) and 8 ps (hold) of uncertainty.
 
@@ -135,9 +135,9 @@ shapes each for VDD and VSS in the top's trial sign-off run).
 In B1, ``eco/b1.tcl`` moves the RX amplitude pins to the top of the east
 channel at the north edge (y = 214.92 um), on M5, 0.024 x 0.3 um and three
 tracks apart, in the widest gap between the channel's M5 supply straps.
-Every pin gets a ``BUFx6f`` 2 um below it. On the seventh pass's routed top
-(``runs/dm_top_b1/seventh_pass.rst``) they landed here, as they did on the
-third pass's:
+Every pin gets a ``BUFx6f`` 2 um below it. On the tenth pass's routed top
+(``runs/dm_top_b1/tenth_pass.rst``) they landed here, as they did on the
+third and seventh passes' tops:
 
 ================== ===== ==============================================
 port               layer x, um
@@ -206,14 +206,14 @@ amplitude buses under B1's budgets, on the base and on B1
      - result
      - run
    * - base
-     - Setup +36.3 ps (func SS) and hold +9.1 ps (FF) over all endpoints
+     - Setup +44.2 ps (func SS) and hold +7.1 ps (FF) over all endpoints
        in both modes, so every budget above was met.
-     - seventh-pass sign-off of the top (``signoff run signoff/dm_top.toml
-       -j 7 --record``, ``runs/dm_top/seventh_pass.txt``)
+     - tenth-pass sign-off of the top (``signoff run signoff/dm_top.toml
+       -j 6 --record``, ``runs/dm_top/tenth_pass.txt``)
    * - base, under B1's amplitude budgets
-     - RX setup +179.2 ps (SS), hold +10.1 ps (FF); TX setup +180.3 ps,
-       hold +69.1 ps
-     - ``make b1-ports`` on the seventh pass's top
+     - RX setup +187.4 ps (SS), hold +7.0 ps (FF); TX setup +177.9 ps,
+       hold +76.3 ps
+     - ``make b1-ports`` on the tenth pass's top
    * - B1
      - RX setup +107.2 ps (SS), hold +49.4 ps (FF); TX setup +179.9 ps,
        hold +70.4 ps; over all endpoints setup +36.1 ps and hold +8.0 ps
@@ -248,15 +248,15 @@ clock cell may be added, moved or resized.
      - run
    * - flat insertion, all clk sinks
      - 595 ps
-     - 555.1 ps SS, 355.2 ps FF
-     - seventh pass, ``make clock-skew`` (``runs/flat_timing``)
+     - 562.5 ps SS, 360.6 ps FF
+     - tenth pass, ``make clock-skew`` (``runs/flat_timing/tenth_run``)
    * - flat skew, all clk sinks
      - 100 ps
-     - 117.3 ps SS, 71.7 ps FF
+     - 109.2 ps SS, 67.3 ps FF
      - same
    * - skew, top's own registers
      - 40 ps
-     - 23.8 ps SS, 24.4 ps FF
+     - 28.2 ps SS, 22.2 ps FF
      - same
    * - dematcher, pin to registers (mean)
      - 325 +- 20 ps
@@ -305,9 +305,13 @@ clock cell may be added, moved or resized.
      - 120.2 ps mean, 5.3 ps skew (SS)
      - third pass (``runs/flat_timing``)
 
-On the seventh pass's top the lanes' sinks lie at 437.8 to 534.9 ps at SS,
-the dematcher's at 459.7 to 555.1 ps and the top's registers at 442.6 to
-466.5 ps (midway between early and late arrival). The insertion limit is
+The rows on the trunk and on the top's mean arrival come from the seventh
+pass's top and were not read again on the tenth pass's rebuild. On the
+tenth pass's top the lanes' sinks lie at 485.0 to 526.6 ps at SS, the
+dematcher's at 467.2 to 562.5 ps and the top's registers at 453.4 to
+481.6 ps (midway between early and late arrival, ``runs/flat_timing``).
+On the seventh pass's top they lay at 437.8 to 534.9, 459.7 to 555.1 and
+442.6 to 466.5 ps. The insertion limit is
 met, and the flat skew is missed because each partition spreads its own
 sinks by about 95 ps. The lane trunk pins arrive about 47 ps after their
 240 ps budget, which the lanes' own insertion, below its budget, takes up

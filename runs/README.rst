@@ -101,6 +101,11 @@ dm_dematcher round in its box, guides off memories  ECO route    -         -    
 dm_top       rebuilt from synthesis, ninth lane     global route -70.2     -1558.8   -           -        -       before repair; repair looped 47 min, stopped
 dm_top       kept placement, ninth lane views       routed       +36.3     0         +9.1        0        0       same database; sign-off OPEN on ir, levels
 dm_top_b1    B1 on the ninth pass's top             routed       +36.1     0         +8.0        -        0       33 top cells changed (0.38%); sign-off OPEN
+dm_dematcher round 2 over round 1's crossings       ECO route    -         -         -           -        73      1,577 at pass 0; stalled in pass 5, 31 min
+dm_dematcher same, guides in tiles of 7 gcells      ECO route    -         -         -           -        73      same passes; stalled in pass 5, 66 min
+dm_top       rebuilt from synthesis, by resistance  global route +50.2     0         +10.2       0        -       no setup repair needed; 2 hold buffers
+dm_top       same                                   routed       +44.2     0         +7.1        0        0       sign-off OPEN on ir (tool), levels
+dm_top_b1    B1 on the tenth pass's top             routed       B1_SETUP  0         B1_HOLD     -        0       27 top cells changed (0.31%); B1_VERDICT
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against

@@ -37,19 +37,19 @@ dm_top,bench_tx_amplitudes_per_clock,12
 dm_top,bench_tx_latency_clocks,8
 dm_top,bench_workload_end_ns,70012.2
 dm_top,bench_workload_start_ns,66863.6
-dm_top,cell_area_um2,1174.99
+dm_top,cell_area_um2,1175.66
 dm_top,core_area_um2,92381.2
 dm_top,die_area_um2,92381.2
-dm_top,excepted_endpoints,354
+dm_top,excepted_endpoints,356
 dm_top,exceptions,19
-dm_top,hold_slack_ns,0.009061
+dm_top,hold_slack_ns,0.007083
 dm_top,max_delays_ns,9.015
 dm_top,period_ns,1.015
-dm_top,power_mw,116.476
-dm_top,setup_slack_ns,0.036325
+dm_top,power_mw,44.4017
+dm_top,setup_slack_ns,0.044212
 dm_top,synth_cells,7923
-dm_top,timed_endpoints,5407
-dm_top,wire_length_um,107682
+dm_top,timed_endpoints,5408
+dm_top,wire_length_um,107865
 dm_top_b1,bench_cycles,69778
 dm_top_b1,bench_rx_amplitudes_per_clock,12
 dm_top_b1,bench_rx_latency_clocks,9

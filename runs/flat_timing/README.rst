@@ -106,3 +106,32 @@ The lanes no longer set either end. The window now runs from the top's
 latest sinks are its ``wclk`` (537.1 ps) and ``u_buffer0``'s ``rclk``
 (532.5 ps). The dematcher's second repair round levels those memory pins
 to 30 ps round its flops' mean; it has not run on a final database yet.
+
+Tenth pass: the top rebuilt from synthesis
+-------------------------------------------
+
+The top was rebuilt from synthesis on the ninth pass's lane and the sixth
+pass's dematcher (``runs/dm_top/resistance_aware.rst``), and ``make
+flat-timing TIMING_SESSIONS=3`` and ``make clock-skew TIMING_SESSIONS=2``
+ran on the final netlists and SPEF of all three (``tenth_run``). Flat timing
+fails only inside the dematcher, as before: setup -97.2 ps at func SS on 40
+endpoints, hold -9.3 ps at FF on 10 endpoints in both modes.
+
+================================ ================ ================
+figure (SS)                      ninth pass       tenth pass
+================================ ================ ================
+lanes' sinks                     480.9 to 521.2   485.0 to 526.6
+dematcher's sinks                459.7 to 555.1   467.2 to 562.5
+top's own registers              442.6 to 466.5   453.4 to 481.6
+insertion, all clk sinks         555.1 ps         562.5 ps
+skew, all clk sinks              112.4 ps         109.2 ps
+skew, all clk sinks (FF)         71.7 ps          67.3 ps
+skew, top's own registers        23.8 ps          28.2 ps
+================================ ================ ================
+
+The window now runs from the top's ``u_scheduler/frame_late`` and
+``u_packer`` registers (453.4 ps) to the dematcher's
+``u_drain/u_buffer1/u_regfile/rclk`` (562.5 ps; its ``wclk`` reads 544.6 ps
+and ``u_buffer0``'s ``rclk`` 540.0 ps). The dematcher's second repair round
+would level those memory pins, but it has given no database
+(``runs/dm_dematcher/eco.rst``).

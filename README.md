@@ -43,35 +43,38 @@ memories out, and the second round now repairs slew too; neither has been
 routed yet. In the ninth pass the first round ran again with the guides
 clear of the memories: its router started at 7,035 markers (14,920 before)
 but stalled at about 100 from pass 20 on, at 7 to 10 minutes a pass, so
-the round and the second round, which would level the dematcher's clock
-groups to 30 ps of its flops' mean, have not given a final database in
-this pass either (`runs/dm_dematcher/eco.rst`). Its tree misses its budget (384 to 403 ps against 325 +- 20 ps).
+that round gave no database. In the tenth pass the eighth pass's first
+round was kept, and a second round levelled the clock groups (13 edits),
+repaired setup and hold on its extracted wires, and routed the five nets
+that the first round had drawn over a memory again in guides clear of the
+memories. Its router fell from 1,577 markers to 73 in five passes and then
+stalled twice in its first guide-tile pass, in one worker over copy A's
+corner that must carry two of those nets over a memory on M5 or M6 (31 and
+66 minutes), so the final database is still the sixth pass's
+(`runs/dm_dematcher/eco.rst`). Its tree misses its budget (384 to 403 ps against 325 +- 20 ps).
 A third tree trial met it at the tree stage, but on global-route wires its
 root read 216 ps of slew, so it is not in the flow
 (`runs/dm_dematcher/clock_tree.rst`).
 
-The top was clocked and routed again in the seventh pass, on the sixth
-pass's partition views, with register clock pins far from their leaf
-buffer moved to a nearer leaf of their group. In the ninth pass its cts,
-route and finish stages ran again from the same placement on the ninth
-pass's lane views, and gave the same database, netlist and DEF; only the
-merged GDS takes the new lane (`runs/dm_top/ninth_pass.txt`). A rebuild of
-the top from synthesis on those views stalled in its global-route repair on
-`tx_amp_data` (-70.2 ps on 26 endpoints before repair, where the kept
-placement reads -2.8 ps on 2) and was stopped, so `make top-final` from a
-clean build does not yet reproduce the top. The top's full sign-off run, on
-the ninth pass's lane, passes every class but IR, where the check draws the
-dematcher's current at its centre (a tool row, `runs/dm_top/ir_cause.rst`),
-and levels, which waits for the dematcher. Setup is +36.3 ps and hold
-+9.1 ps in both modes, and DRC, LVS and clock slew pass. Over the final
-netlists (the ninth pass's lane, the sixth pass's dematcher, the top),
-flat timing misses only on the dematcher's own paths, flat insertion is
-555.1 ps at SS (limit 595), the top's own registers lie within 23.8 ps
-(limit 40), and flat skew over all sinks is 112.4 ps at SS (limit 100;
-117.3 ps in the seventh pass). The lanes' sinks now lie at 480.9 to
-521.2 ps, so the window runs from the top's `u_unpacker` registers
-(442.6 ps) to the dematcher's `u_drain/u_buffer1/u_regfile/rclk`
-(555.1 ps) (`runs/flat_timing`).
+In the tenth pass the top was rebuilt from synthesis (`make top-final`) on
+the ninth pass's lane views and the sixth pass's dematcher views. Its global
+router now assigns layers by resistance, since the `rst_n` repeater chain to
+the east reset synchronizer had gone to M2 and `tx_amp_data` lost 80 ps
+between placement and global route, where the repair then cycled for 47
+minutes (`runs/dm_top/resistance_aware.rst`). The rebuild needed no setup
+repair at global route and routed clean, so `make top-final` from a clean
+build now gives the top. Its full sign-off run passes every class but IR,
+where the check draws the dematcher's current at its centre (a tool row,
+`runs/dm_top/ir_cause.rst`), and levels, which waits for the dematcher.
+Setup is +44.2 ps and hold +7.1 ps in both modes, and DRC, LVS and clock
+slew pass (`runs/dm_top/tenth_pass.txt`). Over the final netlists (the
+ninth pass's lane, the sixth pass's dematcher, the tenth pass's top), flat
+timing misses only on the dematcher's own paths, flat insertion is
+562.5 ps at SS (limit 595), the top's own registers lie within 28.2 ps
+(limit 40), and flat skew over all sinks is 109.2 ps at SS (limit 100;
+112.4 ps in the ninth pass). The window runs from the top's
+`u_scheduler` and `u_packer` registers (453.4 ps) to the dematcher's
+`u_drain/u_buffer1/u_regfile/rclk` (562.5 ps) (`runs/flat_timing`).
 
 Revision B1, the RX amplitude bus moved to the north edge, is a script on
 the routed base top (`make b1`, `eco/`). On the seventh pass's top its
@@ -105,23 +108,24 @@ figure that rests on them is an estimate. The runs are in
 | mutants, control logic | 14 of 20 | top 15, lane 20, dematcher 17 of 20 | same |
 | four-state reset simulation | no control output unknown after reset | passes; fails on an RTL copy without the run reset | `make reset-xcheck reset-xcheck-bad` |
 | scan chains | one per partition, four at the top | lane 1,350 flops, dematcher 5,173 (regrouped), top chain 2 990 and chain 3 145 of its own | `flow/scripts/scan_insert.tcl`, `scan_chains.txt` beside each database |
-| scan shift simulation | every chain, final netlist | lane (1,350 flops) passes on the ninth pass's final netlist, dematcher (5,173 flops) on the sixth pass's; top (four chains of 2,700, 2,700, 6,076 and 145 flops) passes on the ninth pass's netlists | `make scan-shift-NAME`, `make scan-shift-bad` |
+| scan shift simulation | every chain, final netlist | lane (1,350 flops) passes on the ninth pass's final netlist, dematcher (5,173 flops) on the sixth pass's; top (four chains of 2,700, 2,700, 6,076 and 145 flops) passes on the tenth pass's netlists | `make scan-shift-NAME`, `make scan-shift-bad` |
 | lane setup slack after the tree (SS) | no worse than -50 ps | +72.0 ps | `make dm_lane-cts`, `runs/README.rst` |
 | lane hold slack after the tree (FF) | no worse than 0 | +8.4 ps (1,722 hold buffers, memories in the registers' window) | same |
 | lane slack, routed (sign-off) | 0 | setup +14.8 ps, hold +4.2 ps at FF; clock slew 41.7 ps at TT against 60; clock skew 38.1 ps (81.3 ps before the levelling on routed wires); `SIGNOFF PASS`, and the release run passes too | round 1 by the commands of `make dm_lane-eco`, `make dm_lane-final dm_lane-abstract PARTITION_THREADS=4`, `signoff run signoff/dm_lane.toml -j 4 --record` and `signoff run signoff/dm_lane.toml --release -j 3 --out build/signoff/dm_lane_release`, ninth pass; `runs/dm_lane/signoff.txt`, `runs/dm_lane/clock_level.rst` |
 | dematcher slack, routed (sign-off) | 0 | setup -97.2 ps (48 endpoints, func SS), hold -9.3 ps at FF (13 endpoints); clock slew 71.3 ps at TT on 18 pins; 83 pins over the slew limit at SS; the router's database, without the repair on it | `make dm_dematcher-final dm_dematcher-abstract`, `signoff run signoff/dm_dematcher.toml -j 8 --record`, sixth pass, `runs/dm_dematcher/signoff.txt` |
 | dematcher, repair round in each net's box (not final) | 0 | setup -70.8 ps (13 endpoints), hold met, 26 slew pins at SS, clock slew 67.5 ps on 14 pins at TT; 0 router markers, but 3 M4 shorts over two memories (routing and LVS fail) | round 1 through the flow's run target in the dematcher's build, finished in a scratch build, sign-off in a scratch copy of the configuration, eighth pass, `runs/dm_dematcher/eco.rst`, `runs/dm_dematcher/eco_local_round1_signoff.txt` |
 | dematcher setup / hold after the tree | as above | -29.9 ps (one endpoint) / +1.4 ps (2,190 hold buffers), regrouped | `make dm_dematcher-cts`, `runs/dm_dematcher/regroup.rst` |
-| top slack, routed (sign-off) | 0 | setup +36.3 ps, hold +9.1 ps, both modes; clock slew, DRC and LVS pass; open on IR (tool row) and levels | the seventh pass's placement clocked and routed again on the ninth pass's lane views (settings of `make top-final THREADS=7`), `signoff run signoff/dm_top.toml -j 4 --record`, ninth pass, `runs/dm_top/ninth_pass.txt`; a rebuild from synthesis stalled at global route |
-| flat clock insertion | at most 595 ps | 555.1 ps at SS (all clk sinks), 355.2 ps at FF, ninth pass (third pass 719.6 ps) | `make clock-skew TIMING_SESSIONS=3`, `runs/flat_timing` |
-| top's own registers | within 40 ps | 23.8 ps at SS, 24.4 ps at FF (flat, ninth pass; 48.1 ps in the sixth); flat skew over all clk sinks 112.4 ps at SS (117.3 ps in the seventh pass), 71.7 ps at FF against 100 | same, `runs/flat_timing/ninth_lane_run` |
-| global route overflow | 0 | top 0 (seventh pass), lane 0, dematcher 24 after 15 extra passes (sixth pass, with the repair at global route; 58 with the seventh pass's second repair), cleared by the detailed route | `make dm_dematcher-grt`, `runs/dm_dematcher/eco.rst` |
-| detailed route violations | 0 | lane 0 (and 0 after both repair rounds), top 0 (seventh pass, 2 passes), dematcher 0 after 15 passes (18,685 at pass 0, 952 at pass 3; sixth pass); the seventh pass's second repair at global route stalled at 275 markers after 14 passes and was taken out (`runs/dm_dematcher/eco.rst`) | `make dm_lane-final`, `make dm_dematcher-final`, `make top-final` |
+| top slack, routed (sign-off) | 0 | setup +44.2 ps, hold +7.1 ps, both modes; clock slew, DRC and LVS pass; open on IR (tool row) and levels | rebuilt from synthesis, `make top-final THREADS=3`, `signoff run signoff/dm_top.toml -j 6 --record`, tenth pass, `runs/dm_top/tenth_pass.txt` |
+| flat clock insertion | at most 595 ps | 562.5 ps at SS (all clk sinks), 360.6 ps at FF, tenth pass (third pass 719.6 ps) | `make clock-skew TIMING_SESSIONS=2`, `runs/flat_timing/tenth_run` |
+| top's own registers | within 40 ps | 28.2 ps at SS, 22.2 ps at FF (flat, tenth pass); flat skew over all clk sinks 109.2 ps at SS (112.4 ps in the ninth pass), 67.3 ps at FF against 100 | same |
+| flat timing | setup and hold met in func and shift at SS and FF | setup -97.2 ps at func SS (40 endpoints), hold -9.3 ps at FF (10 endpoints, both modes), all inside the dematcher | `make flat-timing TIMING_SESSIONS=3`, tenth pass, `runs/flat_timing/tenth_run` |
+| global route overflow | 0 | top 0 (tenth pass), lane 0, dematcher 24 after 15 extra passes (sixth pass, with the repair at global route; 58 with the seventh pass's second repair), cleared by the detailed route | `make dm_dematcher-grt`, `runs/dm_dematcher/eco.rst` |
+| detailed route violations | 0 | lane 0 (and 0 after both repair rounds), top 0 (tenth pass), dematcher 0 after 15 passes (18,685 at pass 0, 952 at pass 3; sixth pass); the seventh pass's second repair at global route stalled at 275 markers after 14 passes and was taken out (`runs/dm_dematcher/eco.rst`) | `make dm_lane-final`, `make dm_dematcher-final`, `make top-final` |
 | static IR drop | partitions 2%, top 1% | lane 0.55% (ninth pass); dematcher VDD 0.79%, VSS 0.62% (sixth pass); top 2.02% VDD, 1.92% VSS with the dematcher's current drawn at its centre (tool row, seventh pass, `runs/dm_top/ir_cause.rst`); 0.77% on the top's own cells in the fourth-pass trial | `signoff run signoff/NAME.toml`, `runs/NAME/signoff.txt` |
 | outline | 2:1 | 429.84 x 214.92 um, 2.000 | `make top-floorplan-check` |
 | partition utilization | 46% | lane 46.8% (routed, sign-off); dematcher 51.7% (routed, sign-off; 47% placed, with the 1,020 added row flops) | sign-off placement; `make top-floorplan-check` |
 | channels | at most 12 um | 11.664, 11.232, 10.8 um | `make top-floorplan-check` |
-| SLVT share | at most 35% | lane 23.7%, dematcher 23.5%, top 0.0% (routed, seventh pass's build) | `make vt-check` |
+| SLVT share | at most 35% | lane 23.7%, dematcher 23.5%, top 0.0% (routed, tenth pass) | `make vt-check` |
 | cells (first synthesis) | about 114,000 | 115,290 at LANE_PAIRS = 3 | `runs/cell_counts.rst` |
 | B1 amplitude ports (SS setup, FF hold) | RX input delay 528 ps, TX output delay 508 ps | RX +107.2 / +49.4 ps, TX +179.9 / +70.4 ps (base under the B1 budgets: RX +179.2 / +10.1 ps, TX +180.3 / +69.1 ps) | `make b1 b1-ports THREADS=2`, seventh pass, `runs/dm_top_b1/seventh_pass.rst`; the same in the ninth pass (`make b1 b1-ports b1-check THREADS=4`, `runs/dm_top_b1/ninth_pass.rst`) |
 | B1 changed instances | top 4%, each partition 1% | top 33 of 8,781 (0.38%), lanes and dematcher 0 | `make b1-check` |
@@ -140,7 +144,7 @@ The ninth pass changed the lane's final database and the top's merged GDS.
 
 ## Known weaknesses
 
-These are open after the ninth pass through the flow:
+These are open after the tenth pass through the flow:
 
 * The dematcher's repair on its routed database has not yet given it a
   usable database. With an incremental or a plain global route its new
@@ -151,12 +155,13 @@ These are open after the ninth pass through the flow:
   and cleared hold, but its guides crossed two memories and the router drew
   three M4 wires over their supply pins, which the router did not report
   and sign-off's routing and LVS checks did (`runs/dm_dematcher/eco.rst`).
-  The guides now leave the memories out and the second round repairs slew
-  as well. With those guides the first round's router stalled at about 100
-  markers from pass 20 on, in a few windows that keep one or two threads
-  busy for 7 to 10 minutes a pass, so no round has reached sign-off. Its worst path, from a table entry control
-  into `u_table/tbl_rdata`, runs through repeaters that the repair sized on
-  wire load models.
+  Guides that leave the memories out stalled the router in its guide-tile
+  passes, once in the first round (ninth pass, about 100 markers) and
+  twice in a second round that routed the first round's five memory
+  crossings again (tenth pass, 73 markers, one worker over copy A's corner
+  for up to 66 minutes), so no round has reached sign-off. Nets such as the
+  first round's `net12761`, whose repeater sits east of copy A's low memory
+  and whose sink sits west of it, must cross that memory on M5 or M6.
 * The dematcher's tree misses its budget: its register groups lie at 384 to
   403 ps from its pin at SS against 325 +- 20 ps. A third trial, with gate
   taps beside their gates, leaf buffers below them and a line without
@@ -182,13 +187,13 @@ These are open after the ninth pass through the flow:
 * The second round's clock slew repair runs after its levelling, so a leaf
   net that it splits is not levelled again (the lane's round split
   `clknet_0_g_pair[2].pair_clk`); the lane's skew of 38.1 ps includes it.
-* A rebuild of the top from synthesis on the ninth pass's lane views
-  stalled in its global-route repair: `tx_amp_data` read -70.2 ps on 26
-  endpoints before repair, and the repair removed and inserted the same
-  buffers for 47 minutes. The kept placement reads -2.8 ps on 2 there.
-  Nothing in the flow holds the placement of those paths yet, so `make
-  top-final` from a clean build does not reproduce the top
-  (`runs/dm_top/ninth_pass.txt`).
+* The functional reset assertion path from `rst_n` to the TX amplitude
+  outputs, through the east synchronizer flop's clear-to-output arc, is
+  timed neither by the flow nor by sign-off, because the timer leaves
+  preset and clear arcs off. The flow times the test-mode bypass instead,
+  which sign-off's modes hold off. A session with those arcs on read
+  +56.3 ps on a scratch rebuild with the same settings
+  (`runs/dm_top/resistance_aware.rst`).
 * The top and B1 are signed off against the sixth pass's dematcher, so
   both are built again once the dematcher changes, and B1 has not been run
   on a closed base.
