@@ -215,11 +215,11 @@ amplitude buses under B1's budgets, on the base and on B1
        hold +76.3 ps
      - ``make b1-ports`` on the tenth pass's top
    * - B1
-     - RX setup +107.2 ps (SS), hold +49.4 ps (FF); TX setup +179.9 ps,
-       hold +70.4 ps; over all endpoints setup +36.1 ps and hold +8.0 ps
-     - ``make b1 b1-ports`` and ``signoff run signoff/dm_top_b1.toml -j 4
-       --record`` on the seventh pass's top
-       (``runs/dm_top_b1/seventh_pass.rst``)
+     - RX setup +101.4 ps (SS), hold +48.1 ps (FF); TX setup +177.4 ps,
+       hold +74.9 ps; over all endpoints setup +44.2 ps and hold +8.4 ps
+     - ``make b1 b1-ports`` and ``signoff run signoff/dm_top_b1.toml -j 5
+       --record`` on the tenth pass's top
+       (``runs/dm_top_b1/tenth_pass.rst``)
 
 Inside the block each lane's ports have half of the clk period on each side,
 and the dematcher's RX sample inputs a quarter and its other ports a half.
@@ -317,7 +317,7 @@ sinks by about 95 ps. The lane trunk pins arrive about 47 ps after their
 240 ps budget, which the lanes' own insertion, below its budget, takes up
 in the flat insertion figure. The port skew at the top is 6.6 ps in the
 seventh-pass sign-off run. B1's clock figures are in
-``runs/dm_top_b1/seventh_pass.rst``.
+``runs/dm_top_b1/tenth_pass.rst``.
 
 Power and IR drop
 -----------------

@@ -105,7 +105,8 @@ dm_dematcher round 2 over round 1's crossings       ECO route    -         -    
 dm_dematcher same, guides in tiles of 7 gcells      ECO route    -         -         -           -        73      same passes; stalled in pass 5, 66 min
 dm_top       rebuilt from synthesis, by resistance  global route +50.2     0         +10.2       0        -       no setup repair needed; 2 hold buffers
 dm_top       same                                   routed       +44.2     0         +7.1        0        0       sign-off OPEN on ir (tool), levels
-dm_top_b1    B1 on the tenth pass's top             routed       B1_SETUP  0         B1_HOLD     -        0       27 top cells changed (0.31%); B1_VERDICT
+dm_top_b1    B1 on the tenth pass's top             routed       +44.2     0         +8.4        -        0       27 top cells changed (0.31%); sign-off OPEN
+dm_lane      both rounds again by make              routed       +14.8     0         +4.2        -        0       same databases and views; sign-off PASS
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against

@@ -57,16 +57,16 @@ dm_top_b1,bench_tx_amplitudes_per_clock,12
 dm_top_b1,bench_tx_latency_clocks,8
 dm_top_b1,bench_workload_end_ns,70012.2
 dm_top_b1,bench_workload_start_ns,66863.6
-dm_top_b1,cell_area_um2,1179.06
+dm_top_b1,cell_area_um2,1179.45
 dm_top_b1,core_area_um2,92381.2
 dm_top_b1,die_area_um2,92381.2
-dm_top_b1,excepted_endpoints,354
+dm_top_b1,excepted_endpoints,356
 dm_top_b1,exceptions,19
-dm_top_b1,hold_slack_ns,0.007997
+dm_top_b1,hold_slack_ns,0.008359
 dm_top_b1,max_delays_ns,9.015
 dm_top_b1,period_ns,1.015
-dm_top_b1,power_mw,116.481
-dm_top_b1,setup_slack_ns,0.036119
+dm_top_b1,power_mw,44.406
+dm_top_b1,setup_slack_ns,0.044213
 dm_top_b1,synth_cells,7923
-dm_top_b1,timed_endpoints,5407
-dm_top_b1,wire_length_um,111292
+dm_top_b1,timed_endpoints,5408
+dm_top_b1,wire_length_um,111498

@@ -77,14 +77,14 @@ timing misses only on the dematcher's own paths, flat insertion is
 `u_drain/u_buffer1/u_regfile/rclk` (562.5 ps) (`runs/flat_timing`).
 
 Revision B1, the RX amplitude bus moved to the north edge, is a script on
-the routed base top (`make b1`, `eco/`). On the seventh pass's top its
-amplitude ports meet their budgets (RX setup +107.2 ps, TX +179.9 ps at
-SS) with 33 of the top's cells changed (0.38%), none in the partitions, and
-the clock trees unchanged. Its sign-off run failed crossings on a stale
-shift-mode entry of its configuration, which was removed (crossings alone
-then passed), and is otherwise open on the same two rows as the base
-(`runs/dm_top_b1/seventh_pass.rst`). `make handoff` and
-`make handoff-b1` collect the views that chip integration needs, and
+the routed base top (`make b1`, `eco/`). On the tenth pass's top its
+amplitude ports meet their budgets (RX setup +101.4 ps, TX +177.4 ps at
+SS) with 27 of the top's cells changed (0.31%), none in the partitions, and
+the clock trees unchanged (frozen passes). Its sign-off run is open on the
+same two rows as the base (`runs/dm_top_b1/tenth_pass.rst`). `make handoff` and
+`make handoff-b1` collect the views that chip integration needs (collected
+from the tenth pass's databases with `make handoff-collect
+handoff-b1-collect`, 36 files each), and
 `doc/integration.rst` describes the block's pins, budgets, clocks, power,
 scan and resets for it. Release 1.0 is not made, because the dematcher is
 not signed off.
@@ -111,7 +111,7 @@ figure that rests on them is an estimate. The runs are in
 | scan shift simulation | every chain, final netlist | lane (1,350 flops) passes on the ninth pass's final netlist, dematcher (5,173 flops) on the sixth pass's; top (four chains of 2,700, 2,700, 6,076 and 145 flops) passes on the tenth pass's netlists | `make scan-shift-NAME`, `make scan-shift-bad` |
 | lane setup slack after the tree (SS) | no worse than -50 ps | +72.0 ps | `make dm_lane-cts`, `runs/README.rst` |
 | lane hold slack after the tree (FF) | no worse than 0 | +8.4 ps (1,722 hold buffers, memories in the registers' window) | same |
-| lane slack, routed (sign-off) | 0 | setup +14.8 ps, hold +4.2 ps at FF; clock slew 41.7 ps at TT against 60; clock skew 38.1 ps (81.3 ps before the levelling on routed wires); `SIGNOFF PASS`, and the release run passes too | round 1 by the commands of `make dm_lane-eco`, `make dm_lane-final dm_lane-abstract PARTITION_THREADS=4`, `signoff run signoff/dm_lane.toml -j 4 --record` and `signoff run signoff/dm_lane.toml --release -j 3 --out build/signoff/dm_lane_release`, ninth pass; `runs/dm_lane/signoff.txt`, `runs/dm_lane/clock_level.rst` |
+| lane slack, routed (sign-off) | 0 | setup +14.8 ps, hold +4.2 ps at FF; clock slew 41.7 ps at TT against 60; clock skew 38.1 ps (81.3 ps before the levelling on routed wires); `SIGNOFF PASS`, and the release run passes too | round 1 by the commands of `make dm_lane-eco`, `make dm_lane-final dm_lane-abstract PARTITION_THREADS=4`, `signoff run signoff/dm_lane.toml -j 4 --record` and `signoff run signoff/dm_lane.toml --release -j 3 --out build/signoff/dm_lane_release`, ninth pass; the same figures in the tenth pass's run (`-j 5 --record`); `runs/dm_lane/signoff.txt`, `runs/dm_lane/clock_level.rst`, `runs/dm_lane/tenth_pass.txt` |
 | dematcher slack, routed (sign-off) | 0 | setup -97.2 ps (48 endpoints, func SS), hold -9.3 ps at FF (13 endpoints); clock slew 71.3 ps at TT on 18 pins; 83 pins over the slew limit at SS; the router's database, without the repair on it | `make dm_dematcher-final dm_dematcher-abstract`, `signoff run signoff/dm_dematcher.toml -j 8 --record`, sixth pass, `runs/dm_dematcher/signoff.txt` |
 | dematcher, repair round in each net's box (not final) | 0 | setup -70.8 ps (13 endpoints), hold met, 26 slew pins at SS, clock slew 67.5 ps on 14 pins at TT; 0 router markers, but 3 M4 shorts over two memories (routing and LVS fail) | round 1 through the flow's run target in the dematcher's build, finished in a scratch build, sign-off in a scratch copy of the configuration, eighth pass, `runs/dm_dematcher/eco.rst`, `runs/dm_dematcher/eco_local_round1_signoff.txt` |
 | dematcher setup / hold after the tree | as above | -29.9 ps (one endpoint) / +1.4 ps (2,190 hold buffers), regrouped | `make dm_dematcher-cts`, `runs/dm_dematcher/regroup.rst` |
@@ -127,20 +127,28 @@ figure that rests on them is an estimate. The runs are in
 | channels | at most 12 um | 11.664, 11.232, 10.8 um | `make top-floorplan-check` |
 | SLVT share | at most 35% | lane 23.7%, dematcher 23.5%, top 0.0% (routed, tenth pass) | `make vt-check` |
 | cells (first synthesis) | about 114,000 | 115,290 at LANE_PAIRS = 3 | `runs/cell_counts.rst` |
-| B1 amplitude ports (SS setup, FF hold) | RX input delay 528 ps, TX output delay 508 ps | RX +107.2 / +49.4 ps, TX +179.9 / +70.4 ps (base under the B1 budgets: RX +179.2 / +10.1 ps, TX +180.3 / +69.1 ps) | `make b1 b1-ports THREADS=2`, seventh pass, `runs/dm_top_b1/seventh_pass.rst`; the same in the ninth pass (`make b1 b1-ports b1-check THREADS=4`, `runs/dm_top_b1/ninth_pass.rst`) |
-| B1 changed instances | top 4%, each partition 1% | top 33 of 8,781 (0.38%), lanes and dematcher 0 | `make b1-check` |
-| B1 sign-off | SIGNOFF PASS | setup +36.1 ps, hold +8.0 ps; frozen, crossings, clocks, DRC and LVS pass (28 checks); open on IR (tool row) and levels | `signoff run signoff/dm_top_b1.toml -j 4 --record`, ninth pass, `runs/dm_top_b1/ninth_pass.rst` |
+| B1 amplitude ports (SS setup, FF hold) | RX input delay 528 ps, TX output delay 508 ps | RX +101.4 / +48.1 ps, TX +177.4 / +74.9 ps (base under the B1 budgets: RX +187.4 / +7.0 ps, TX +177.9 / +76.3 ps) | `make b1 b1-ports b1-check b1-check-bad THREADS=3`, tenth pass, `runs/dm_top_b1/tenth_pass.rst` |
+| B1 changed instances | top 4%, each partition 1% | top 27 of 8,776 (0.31%), lanes and dematcher 0 | `make b1-check`, same |
+| B1 sign-off | SIGNOFF PASS | setup +44.2 ps, hold +8.4 ps; frozen, crossings, clocks, DRC and LVS pass (28 checks); open on IR (tool row) and levels | `signoff run signoff/dm_top_b1.toml -j 5 --record`, tenth pass, `runs/dm_top_b1/tenth_pass.rst` |
 
 Each failing check is a row in `signoff/pending`. The sixth pass's
 sign-off run of the dematcher is kept in `runs/dm_dematcher/signoff.txt`,
-the ninth pass's sign-off run of the top in `runs/dm_top/ninth_pass.txt`,
-B1's in `runs/dm_top_b1/seventh_pass.rst`, and the flat timing and flat
-clock figures in `runs/flat_timing`. No pass has yet run the command that rebuilds every level from a clean
-checkout (`make signoff`): the figures come from the stage targets named in
-the table, on one build. The dematcher's final database cannot be rebuilt
-by it as things stand (its repair on the routed database is not in
-`PARTITION_ECO`), and the top's rebuild from synthesis stalls (see above).
-The ninth pass changed the lane's final database and the top's merged GDS.
+the tenth pass's sign-off runs of the top and of B1 in
+`runs/dm_top/tenth_pass.txt` and `runs/dm_top_b1/tenth_pass.rst`, and the
+flat timing and flat clock figures in `runs/flat_timing`. No pass has yet
+run the command that rebuilds every level from a clean checkout (`make
+signoff`): the figures come from the stage targets named in the table, on
+one build. The dematcher's final database is its router's own, which that
+command rebuilds, since its repair on the routed database is not in
+`PARTITION_ECO`.
+
+In the tenth pass the lane's repair rounds ran again by make and gave the
+same databases and views, and its sign-off ran again on its rewritten GDS
+(`SIGNOFF PASS`, `runs/dm_lane/tenth_pass.txt`). The top's and B1's
+recorded runs started before that, so their levels checks also failed the
+lane and their power checks counted each lane at zero (44.4 mW recorded in
+`runs/signoff.csv`); a scratch run of the top's power and levels checks
+afterwards read 116.5 mW and passed the lane (`runs/dm_top/tenth_pass.txt`).
 
 ## Known weaknesses
 
