@@ -66,6 +66,12 @@ detailed route 22.5 min, finish 90 s, 32 minutes in all. Sign-off was not
 run on that scratch database; the top's sign-off figures come from its
 rebuild on the final partition views (README).
 
+The top's routed wires after the rebuild from synthesis through the
+flow (``make top-final THREADS=3``; the picture is the flow's own finish
+image, ``final_routing``, copied from its report folder):
+
+.. image:: tenth_routed.png
+
 Open points
 -----------
 
