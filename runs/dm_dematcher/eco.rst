@@ -531,6 +531,14 @@ router's own worker size, after 66 minutes in pass 5: the tiles did not
 shrink the worker, since the merge joins every tile that meets another.
 Neither run wrote a database.
 
+The region is not short of tracks. On the eighth pass's round-1 database
+(a session of its own that sums each layer's signal wire inside a box),
+over ``u_rows_a/u_ram/u_low`` between y = 5.13 and 27.93 um the signal
+wires fill 46.2% of M6's track length and 3.3% of M5's (M5 straps cover
+22.4% of the area), and in the strip between the partition's west edge and
+that memory they fill 8.4% to 29.1% of M2 to M6. So the stall is the
+router's handling of one large worker, not a full corner.
+
 So the dematcher's final database is still the sixth pass's router
 database. What the stall points at is the route of the nets that must cross
 a memory: inside guides that leave the memory out on M1 to M4, they have to
