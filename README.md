@@ -28,33 +28,21 @@ in the sixth pass. That database is still its final one. Its sign-off run
 passes every class but three: setup (-97.2 ps on 48 endpoints), hold at FF
 (-9.3 ps on 13 endpoints), slew on 83 pins and clock slew on 18 pins
 (`runs/dm_dematcher/signoff.txt`). The repair on the routed database, which
-mends such misses on the lane, has not yet given the dematcher a usable
-database (`runs/dm_dematcher/eco.rst`). Its new nets went round the
-untouched wires in copy A's corner with an incremental global route (setup
--1,844 ps on the new wires) and with a plain one (-315.1 ps), a second
-repair at global route stalled at 275 markers, and in the eighth pass a
-round that routes the whole netlist again read -98.9 ps on its new global
-route. A round that holds the untouched cells in place and routes each
-touched net inside its own pins' box routed clean in 22 passes and took
-setup to -70.8 ps on 13 endpoints, with hold met and 26 slew misses, but its
-guides crossed two memories, where the router drew three M4 wires over
-their supply pins, so sign-off failed routing and LVS on it. The guides now leave the
-memories out, and the second round now repairs slew too; neither has been
-routed yet. In the ninth pass the first round ran again with the guides
-clear of the memories: its router started at 7,035 markers (14,920 before)
-but stalled at about 100 from pass 20 on, at 7 to 10 minutes a pass, so
-that round gave no database. In the tenth pass the eighth pass's first
-round was kept, and a second round levelled the clock groups (13 edits),
-repaired setup and hold on its extracted wires, and routed the five nets
-that the first round had drawn over a memory again in guides clear of the
-memories. Its router fell from 1,577 markers to 73 in five passes and then
-stalled twice in its first guide-tile pass, in one worker over copy A's
-corner that must carry two of those nets over a memory on M5 or M6 (31 and
-66 minutes), so the final database is still the sixth pass's
-(`runs/dm_dematcher/eco.rst`). Its tree misses its budget (384 to 403 ps against 325 +- 20 ps).
-A third tree trial met it at the tree stage, but on global-route wires its
-root read 216 ps of slew, so it is not in the flow
-(`runs/dm_dematcher/clock_tree.rst`).
+mends such misses on the lane, has not yet given it a usable database
+(`runs/dm_dematcher/eco.rst`). A global route of the touched nets sent them
+round copy A's corner, and a route of the whole netlist again undid the
+repair. A first round that routes each touched net inside its own pins' box
+routed clean and took setup to -70.8 ps with hold met, but left five nets
+over memories (one from the router's own route), three of them across
+supply pins (routing and LVS shorts).
+In the tenth pass a second round on that database levelled the clock groups,
+repaired setup and hold on its extracted wires and routed those five nets
+again in guides clear of the memories. Its router fell from 1,577 markers to
+73 in five passes and then stalled twice in its first guide-tile pass, in
+one worker over copy A's corner that must carry two of those nets over a
+memory on M5 or M6 (31 and 66 minutes). Its tree misses its budget (384 to
+403 ps against 325 +- 20 ps), and a trial that met it at the tree stage read
+216 ps of root slew on global-route wires (`runs/dm_dematcher/clock_tree.rst`).
 
 In the tenth pass the top was rebuilt from synthesis (`make top-final`) on
 the ninth pass's lane views and the sixth pass's dematcher views. Its global
