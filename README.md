@@ -173,13 +173,15 @@ These are open after the tenth pass through the flow:
 * The top's IR check draws each hardened partition's whole current at one
   column at its centre, on each of its M6 supply pins, so nearly all of the
   drop at the dematcher falls in 2.7 um of its own pin (2.02% VDD and
-  1.92% VSS, seventh pass, and the same with signoff 1.6d in the eighth). The row is a tool row, and the dematcher's own
+  1.92% VSS, seventh pass, and the same with signoff 1.6d in the eighth
+  and tenth). The row is a tool row, and the dematcher's own
   IR check and the top's on its own cells stand in for it.
-* Flat skew over all clk sinks is 112.4 ps at SS against 100. The lanes
-  no longer set either end since their groups are levelled on the routed
-  wires; the window runs from the top's `u_unpacker` registers (442.6 ps)
-  to the dematcher's `u_drain/u_buffer1/u_regfile/rclk` (555.1 ps), which
-  the dematcher's second round would level (`runs/flat_timing`).
+* Flat skew over all clk sinks is 109.2 ps at SS against 100 (tenth
+  pass). The lanes no longer set either end since their groups are
+  levelled on the routed wires; the window runs from the top's
+  `u_scheduler` and `u_packer` registers (453.4 ps) to the dematcher's
+  `u_drain/u_buffer1/u_regfile/rclk` (562.5 ps), which the dematcher's
+  second round would level (`runs/flat_timing`).
 * The second round's clock slew repair runs after its levelling, so a leaf
   net that it splits is not levelled again (the lane's round split
   `clknet_0_g_pair[2].pair_clk`); the lane's skew of 38.1 ps includes it.
@@ -190,9 +192,12 @@ These are open after the tenth pass through the flow:
   which sign-off's modes hold off. A session with those arcs on read
   +56.3 ps on a scratch rebuild with the same settings
   (`runs/dm_top/resistance_aware.rst`).
-* The top and B1 are signed off against the sixth pass's dematcher, so
-  both are built again once the dematcher changes, and B1 has not been run
-  on a closed base.
+* The top and B1 are built on the sixth pass's dematcher, so both are
+  built again once the dematcher changes, and B1 has not been run on a
+  closed base.
+* The second round's search for nets over a memory judges a memory's whole
+  outline, so it also names M4 wires over the register files that sign-off
+  accepts (`u_table/net6741` in the sixth pass's router database).
 
 The bench kills 29 of 30 mutants over all modules and 15 of 20 in control
 logic (`signoff run signoff/dm_top.toml -j 2 --only
