@@ -539,6 +539,13 @@ wires fill 46.2% of M6's track length and 3.3% of M5's (M5 straps cover
 that memory they fill 8.4% to 29.1% of M2 to M6. So the stall is the
 router's handling of one large worker, not a full corner.
 
+A diagnostic run of the same round in a scratch copy of the build folder
+(10 threads) left the five crossings in place and routed only the repair's
+own 74 touched nets: 1,433, 564, 581, 103 and 86 markers in passes 0 to 4,
+and its first guide-tile pass then stood at 30% with 86 markers for 7
+minutes when it was stopped at the end of this pass. It therefore does not
+tell whether the crossing nets alone cause the stall.
+
 So the dematcher's final database is still the sixth pass's router
 database. What the stall points at is the route of the nets that must cross
 a memory: inside guides that leave the memory out on M1 to M4, they have to
