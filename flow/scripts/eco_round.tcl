@@ -89,8 +89,12 @@ proc eco_box_minus { box cut } {
 # first round drew over a memory (runs/dm_dematcher/eco.rst).
 # With tile, each guide is cut into tiles of that many gcells a side. The
 # router's guide-tile passes take every guide that touches a marker as one
-# worker, so a guide over a whole net's box made a worker of up to 60 by
-# 22 um that ran on one thread for over 30 minutes in the second round.
+# worker, so a guide over a whole net's box made a worker of up to 105 by
+# 23 um that ran on one thread for over 30 minutes in the second round;
+# cut into tiles it stalled the same way, since the router merges the
+# tiles that meet. The second round now gives the nets that must cross a
+# memory the global router's guides instead (eco_round), and no caller
+# cuts tiles.
 proc eco_local_guides { net margin {clear_memories 1} {tile 0} } {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -180,6 +184,140 @@ proc eco_local_guides { net margin {clear_memories 1} {tile 0} } {
     }
   }
   return 1
+}
+
+# Guides from the global router's own route of a net, each widened by
+# margin gcells on its layer and clipped to the die; with clear_memories,
+# the parts on M1 to M4 over a memory are left out again apart from the
+# gcells round the net's own pins on it. A box guide over a net's whole
+# pins' box lets the guide-tile passes of the detailed router merge the
+# boxes of the nets in its last markers into one worker: 105 by 31 um over
+# copy A's corner in the eleventh pass, which stood in its setup on one
+# thread (runs/dm_dematcher/eco.rst). The global router's corridors keep
+# those workers to the width of a route.
+proc eco_global_guides { net margin {clear_memories 1} } {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set pitch_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set pitch_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set die [$block getDieArea]
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+      [expr {max([$die xMin], [$box xMin] - $margin * $pitch_x)}] \
+      [expr {max([$die yMin], [$box yMin] - $margin * $pitch_y)}] \
+      [expr {min([$die xMax], [$box xMax] + $margin * $pitch_x)}] \
+      [expr {min([$die yMax], [$box yMax] + $margin * $pitch_y)}]]
+  }
+  if {[llength $guides] == 0} {
+    return 0
+  }
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set macro_pins {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      lappend macro_pins [list [expr {[$box xMin] - $pitch_x}] [expr {[$box yMin] - $pitch_y}] \
+        [expr {[$box xMax] + $pitch_x}] [expr {[$box yMax] + $pitch_y}]]
+    }
+  }
+  $net clearGuides
+  foreach guide $guides {
+    lassign $guide layer via x0 y0 x1 y1
+    set parts [list [list $x0 $y0 $x1 $y1]]
+    if {$clear_memories && [$layer getRoutingLevel] <= 4} {
+      foreach macro $macros {
+        set kept {}
+        foreach part $parts {
+          lappend kept {*}[eco_box_minus $part $macro]
+        }
+        set parts $kept
+      }
+      # the gcells round the net's own memory pins, where the guide meets them
+      foreach pin $macro_pins {
+        lassign $pin a0 b0 a1 b1
+        if {$a0 < $x1 && $a1 > $x0 && $b0 < $y1 && $b1 > $y0} {
+          lappend parts [list [expr {max($a0, $x0)}] [expr {max($b0, $y0)}] [expr {min($a1, $x1)}] [expr {min($b1, $y1)}]]
+        }
+      }
+    }
+    foreach part $parts {
+      lassign $part a0 b0 a1 b1
+      if {$a1 <= $a0 || $b1 <= $b0} {
+        continue
+      }
+      set rect [odb::Rect]
+      $rect init $a0 $b0 $a1 $b1
+      odb::dbGuide_create $net $layer $via $rect 0
+    }
+  }
+  return 1
+}
+
+# Every signal net's guides cut into pieces of at most tile gcells along
+# their length. The detailed router's guide-tile passes, which it runs once
+# fewer than about 100 markers are left, take as a worker each guide of a
+# net in a marker that meets the marker, and merge those that meet; a net's
+# guide in the database runs the whole length of a route on a layer, so one
+# long route in a marker made a worker of up to 105 by 31 um over copy A's
+# corner, which stood in its setup on one thread for 22 to 66 minutes in
+# five runs (runs/dm_dematcher/eco.rst, tenth and eleventh passes). Cut, only
+# the pieces at the marker join the worker. The router joins the pieces of
+# a net on a layer again for its route, so the routes are those of the
+# uncut guides.
+proc eco_split_guides { tile } {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set step_x [expr {$tile * ([lindex $xs 1] - [lindex $xs 0])}]
+  set step_y [expr {$tile * ([lindex $ys 1] - [lindex $ys 0])}]
+  set nets 0
+  set pieces 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set guides {}
+    set long 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      if {$x1 - $x0 > $step_x || $y1 - $y0 > $step_y} {
+        set long 1
+      }
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] $x0 $y0 $x1 $y1 [$guide isCongested]]
+    }
+    if {!$long} {
+      continue
+    }
+    $net clearGuides
+    incr nets
+    foreach guide $guides {
+      lassign $guide layer via x0 y0 x1 y1 congested
+      for {set u $x0} {$u < $x1} {incr u $step_x} {
+        for {set v $y0} {$v < $y1} {incr v $step_y} {
+          set rect [odb::Rect]
+          $rect init $u $v [expr {min($u + $step_x, $x1)}] [expr {min($v + $step_y, $y1)}]
+          odb::dbGuide_create $net $layer $via $rect $congested
+          incr pieces
+        }
+      }
+    }
+  }
+  puts "eco guides: $nets nets' guides cut into $pieces pieces of at most $tile gcells"
 }
 
 # Nets whose wires on M1 to M4 lie over a memory's outline anywhere but in
@@ -273,11 +411,11 @@ proc eco_memory_crossings {} {
 # One round of the repair: the repair commands, then detailed placement,
 # then the wires of every net whose pins changed or whose instances moved
 # are taken up and drawn again by the global and detailed routers, as
-# ECO_ROUTE_MODE says. In the local mode, clear_memories gives the touched
-# nets guides clear of the memories, in tiles of seven gcells, the router's
-# worker size (eco_local_guides), the nets named in
-# reroute are routed again as if touched, and after the route no net may
-# lie over a memory (eco_memory_crossings).
+# ECO_ROUTE_MODE says. In the local mode, the touched nets get box guides
+# over their pins (eco_local_guides), or with clear_memories the global
+# router's corridors, widened and clear of the memories (eco_global_guides);
+# the nets named in reroute are routed again as if touched, and after the
+# route no net may lie over a memory (eco_memory_crossings).
 proc eco_round {round repair {clear_memories 1} {reroute {}}} {
   global block incremental_route
   set mode [eco_route_mode]
@@ -341,6 +479,7 @@ proc eco_round {round repair {clear_memories 1} {reroute {}}} {
     }
   }
   set guided 0
+  set nets {}
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial]} {
@@ -351,11 +490,35 @@ proc eco_round {round repair {clear_memories 1} {reroute {}}} {
       odb::dbWire_destroy $wire
       incr rewired
     }
-    if {$mode eq "local"} {
-      incr guided [eco_local_guides $net 4 $clear_memories [expr {$clear_memories ? 7 : 0}]]
+    lappend nets $net
+  }
+  set global_guided 0
+  if {$mode eq "local" && $clear_memories} {
+    # Guides clear of the memories come from the global router's own route
+    # of each touched net, widened by two gcells (eco_global_guides): a
+    # plain global route in a session that holds the routed wires routes
+    # only the nets without wires and keeps every other net's guides
+    # (eleventh pass's probe on the first round's database: five nets in
+    # 5 s, crossing a memory on M6). Box guides over each net's pins made
+    # the detailed router's guide-tile passes stall on one large worker in
+    # the tenth and eleventh passes (runs/dm_dematcher/eco.rst).
+    foreach net $nets {
+      $net clearGuides
+    }
+    if {[info commands ::partition_global_route] ne ""} {
+      ::partition_global_route -allow_congestion -verbose
+    } else {
+      global_route -allow_congestion -verbose
+    }
+    foreach net $nets {
+      incr global_guided [eco_global_guides $net 2 $clear_memories]
+    }
+  } elseif {$mode eq "local"} {
+    foreach net $nets {
+      incr guided [eco_local_guides $net 4 $clear_memories]
     }
   }
-  puts "eco round $round: [dict size $touched] nets touched ($rerouted of them only to be routed again), $rewired wires taken up, [llength $locked] cells held in place, $guided nets given local guides"
+  puts "eco round $round: [dict size $touched] nets touched ($rerouted of them only to be routed again), $rewired wires taken up, [llength $locked] cells held in place, $guided nets given local guides, $global_guided given the global router's guides"
 
   if {$mode eq "incremental"} {
     $incremental_route -end_incremental -allow_congestion
@@ -368,6 +531,9 @@ proc eco_round {round repair {clear_memories 1} {reroute {}}} {
     }
   }
   set drc_report $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt
+  if {$mode eq "local" && $clear_memories} {
+    eco_split_guides 7
+  }
   detailed_route -output_drc $drc_report -verbose 1
   set report [open $drc_report]
   set markers [regexp -all -line {^\s*violation type} [read $report]]
