@@ -4,15 +4,11 @@ PARTITIONS := dm_lane dm_dematcher
 FLOW_HOME ?= /opt/orfs/flow
 PARTITION_THREADS ?= 4
 # partitions whose final stage starts from the repair on the routed database
-# In the dematcher the touched nets of a round find their channels full of
-# the untouched nets' wires and go round them, with an incremental or a
-# plain global route (setup -1,844 and -315.1 ps on the new wires,
-# runs/dm_dematcher/eco.rst). Its repair is made at global route instead,
-# and its final stage takes the router's own database. The round in each
-# touched net's box (the settings below) routed clean but crossed two
-# memories in its first run, and joins this list once it signs off
-# (PARTITION_ECO="dm_lane dm_dematcher" runs it).
-PARTITION_ECO ?= dm_lane
+# The dematcher's two rounds route their touched nets without a global
+# route of the whole netlist: the first inside each touched net's box, the
+# second in the global router's corridors clear of the memories, with every
+# guide cut to the router's tile (runs/dm_dematcher/eco.rst).
+PARTITION_ECO ?= dm_lane dm_dematcher
 
 # Settings of the repair on the routed database, by partition
 # (ECO_ROUTE_MODE in flow/scripts/eco_round.tcl). The dematcher's touched
@@ -23,8 +19,9 @@ PARTITION_ECO ?= dm_lane
 # clock edits in the first pass (49 in all) and 30 ps 13, every touched net
 # costs router passes at about 10 minutes each there, and the flat window
 # needs only the late memory pins and the earliest groups
-# (runs/dm_dematcher/eco.rst).
-PARTITION_ECO_ARGS_dm_dematcher ?= ECO_ROUTE_MODE=local SETUP_SLACK_MARGIN=10 CLOCK_LEVEL_WINDOW_PS=30
+# (runs/dm_dematcher/eco.rst). Its rounds run on 12 threads, the count that
+# made its databases, since the detailed router's result depends on it.
+PARTITION_ECO_ARGS_dm_dematcher ?= ECO_ROUTE_MODE=local SETUP_SLACK_MARGIN=10 CLOCK_LEVEL_WINDOW_PS=30 NUM_CORES=12
 partition_eco_args = $(PARTITION_ECO_ARGS_$(1))
 # the settings, where a partition has any, join the digests of the rounds
 partition_eco_settings = $(if $(call partition_eco_args,$(1)),echo "$(call partition_eco_args,$(1))";)

@@ -555,3 +555,64 @@ the global router's own guides, which cross the memories on M5 and M6 as
 the sixth pass's route did, or would move the round-1 repeater that drives
 ``u_table/_1984_`` across the memory to the memory's west side, before any
 other change.
+
+Eleventh pass: what made the guide-tile worker, and guides cut to the router's tile
+-------------------------------------------------------------------------------------
+
+Every run of this pass repeated the tenth pass's second round on the eighth
+pass's round-1 database (12 threads, ``ECO_ROUTE_MODE=local
+SETUP_SLACK_MARGIN=10 CLOCK_LEVEL_WINDOW_PS=30``, by the commands that
+``make dm_dematcher-eco`` gives). The repair is the same in each, edit for
+edit (13 + 3 levelling edits, 10 resizes and 4 pin swaps for setup, 9 hold
+buffers, 78 touched nets, setup +10.3 ps and hold +10.0 ps on its estimate);
+only the guides and the route changed.
+
+A probe first (a session of its own on the round-1 database, nothing
+written): a plain global route in a session that holds the routed wires
+routes only the nets without wires and keeps every other net's guides. With
+the five memory crossings' wires taken up it routed those five nets in
+5 s, with 0 overflow, and crossed ``u_rows_a/u_ram/u_low`` on M6
+(``field_write_a[4]`` from x = 6.3 to 95.2 um, over the memory at y = 29
+and 39 um).
+
+- Run 3. Guides: a box over the pins for 71 touched nets, the global
+  router's guides for the five crossings. Route: the router's own schedule,
+  1,571 / 569 / 541 / 79 markers in passes 0 to 3. Pass 4, the first
+  guide-tile pass, stood 22 minutes in the setup of one worker, (0, 0) to
+  (104.88, 31.35) um; stopped.
+- Run 4. Guides: the global router's corridors, widened by two gcells and
+  clear of the memories, for all 76 touched nets with a wire. Route: the
+  router's own schedule, 1,742 / 605 / 560 / 108 / 98 markers in passes 0
+  to 4. Pass 5, the first guide-tile pass, stood in the setup of one
+  worker, (0, 5.13) to (104.88, 24.51) um; stopped.
+- Run 5. Guides as run 4. Route step by step (``drt::step_dr``): the
+  router's passes 0 to 3, then, below 110 markers, only tile passes that
+  reroute the nets without wires (mode 3) or every net in 5- and 3-gcell
+  tiles round the markers (mode 1), and the router's marker passes (mode
+  0) above 110. The lowest count was 67 after step 9, then 69, 81, 81 and
+  86 after steps 10 to 13; stopped in step 14.
+
+A debugger on the router read each stalled worker's box, as in the tenth
+pass, and each stood in ``initMazeCost_connFig``, the setup of its cost
+grid, on one thread. Run 4 showed that the worker is not the touched nets'
+own box: with every touched net in a corridor one route wide, the worker
+still ran the partition's west 105 um. The router's guide-tile pass (read
+in its source, ``FlexDR::guideTilesFlow``) takes, for every marker, each
+guide of each net in it that meets the marker, and merges boxes of one
+direction that meet, again and again; a guide in the database runs the
+whole length of a net's route on a layer, so the long routes of the
+untouched nets in copy A's corner chain into one box. Run 5 kept off that
+pass (its flow is chosen by the router from the marker count, and only the
+modes that reroute the nets without wires or every net stay on whole-die
+tiles), but those modes do not mend markers between an untouched net and a
+new cell, and the count went up and down between 67 and 167.
+
+So the round now cuts every signal net's guides into pieces of at most
+seven gcells before the detailed route (``eco_split_guides`` in
+``flow/scripts/eco_round.tcl``; on the round-1 database 14,998 nets, 626,743
+guides into 807,578, in 10 s). The router joins a net's pieces on a layer
+again when it builds its route guides, so routes follow the same guides,
+but a guide-tile worker takes only the pieces at its markers. The touched
+nets keep the global router's corridors, widened by two gcells and clear of
+the memories on M1 to M4 apart from the gcells round their own memory pins
+(``eco_global_guides``), in place of a box over their pins.
