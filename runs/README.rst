@@ -107,6 +107,10 @@ dm_top       rebuilt from synthesis, by resistance  global route +50.2     0    
 dm_top       same                                   routed       +44.2     0         +7.1        0        0       sign-off OPEN on ir (tool), levels
 dm_top_b1    B1 on the tenth pass's top             routed       +44.2     0         +8.4        -        0       27 top cells changed (0.31%); sign-off OPEN
 dm_lane      both rounds again by make              routed       +14.8     0         +4.2        -        0       same databases and views; sign-off PASS
+dm_dematcher round 2, box guides, crossings global  ECO route    -         -         -           -        79      1,571 at pass 0; pass 4 stalled 22 min
+dm_dematcher round 2, global router's corridors     ECO route    -         -         -           -        98      1,742 at pass 0; pass 5 stalled
+dm_dematcher same, route step by step               ECO route    -         -         -           -        86      lowest 67 at step 9; stopped
+dm_dematcher same, every guide cut to 7 gcells      routed       -126.4    -383.5    -1.2        -        0       9 passes; final database; sign-off OPEN
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against

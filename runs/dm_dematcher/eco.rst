@@ -616,3 +616,66 @@ but a guide-tile worker takes only the pieces at its markers. The touched
 nets keep the global router's corridors, widened by two gcells and clear of
 the memories on M1 to M4 apart from the gcells round their own memory pins
 (``eco_global_guides``), in place of a box over their pins.
+
+Run 6, with the cut guides (the committed flow; ``make dm_dematcher-eco``
+commands, 12 threads), routed clean:
+
+======= ======= ======= ======= ======= ======= ======= ======= =======
+pass    0       1       2       3       4       5       6       7       8
+======= ======= ======= ======= ======= ======= ======= ======= =======
+markers 1,742   605     560     108     98      17      1       1       0
+======= ======= ======= ======= ======= ======= ======= ======= =======
+
+Passes 5 to 8 are guide-tile passes; pass 5 took 17 min 26 s, the others
+under 2 minutes each, and the route 54 min 53 s in all. After it no net
+lies over a memory (``eco_memory_crossings``). Its extraction, in a session
+of its own, read setup -126.4 ps (TNS -383.5 ps) and hold -1.2 ps.
+
+Sign-off on its final database (``signoff run signoff/dm_dematcher.toml -j
+8 --record``, ``eleventh_pass_signoff.txt``): SIGNOFF OPEN on slack, clocks
+and electrical, 25 checks passed, DRC and LVS among them.
+
+=============== ================================== ==================================
+check           sixth pass's router database       after both rounds (this pass)
+=============== ================================== ==================================
+setup, func SS  -97.2 ps, 48 endpoints,            -126.4 ps, 10 endpoints,
+                TNS -1,377.3 ps                    TNS -383.5 ps
+hold, FF        -9.3 ps, 13 endpoints              -1.2 ps, 1 endpoint
+electrical      83 pins over the slew limit at SS  46 at SS (worst 0.465 ns at
+                (worst 0.555 ns)                   ``u_table/_1511_/A1``), 31 at TT,
+                                                   41 at FF
+clock slew, TT  71.3 ps on 18 pins                 94.2 ps on 18 pins
+                                                   (``u_drain/blk_data[8]``)
+DRC, LVS        pass                               pass
+=============== ================================== ==================================
+
+The counts of misses fell for setup, hold and slew and stayed at 18 clock
+pins, but two worst figures grew, each from an edit of the second round
+that its estimate did not judge right:
+
+- Clock slew: the 18 pins are one group of ``u_drain`` registers, 46 um
+  tall at the partition's west edge. The levelling put a buffer in front of
+  it (``clock_level_1_14``, a BUFx4f) in place of its BUFx16f driver's
+  direct drive, and the BUFx4f drives the group's whole net. The levelling
+  (``flow/scripts/clock_level.tcl``) takes one buffer size for every group;
+  the fix is to size the new buffer to the group it drives, at least as
+  its old driver was, before the clock slew repair reads it.
+- Setup: the worst path runs the table's read data along the partition
+  (``u_table/wire12725``, a BUFx2 at x = 275.7 um, drives
+  ``u_table/place6166`` at x = 158.1 um, 29.9 fF and 148 ps of slew, then
+  156 ps in ``place6166``). The round upsized ``place6166`` (BUFx6f to
+  BUFx12f) on estimated wires, which raised the load on that 117-um net,
+  and the repair did not resize its BUFx2 driver, which the first round had
+  sized on wire load models. The next round needs those long table nets
+  repaired on their extracted wires (driver sizes, or repeaters on M5 and
+  M6).
+
+The final database of the dematcher is now this one, since it has no
+router marker, no memory crossing and the repair on its routed wires; the figures
+above are its open items (fewer endpoints and pins in three classes, a
+worse worst figure in two). Its views were written again from it (slow, typ
+and fast, one corner a session), and ``PARTITION_ECO`` now names the
+dematcher, with its rounds pinned to 12 threads. A third run of the second
+round, with the levelling sized to its group and the table's long nets
+repaired on the extracted wires, is the next step; it was not run in this
+pass.

@@ -135,3 +135,34 @@ The window now runs from the top's ``u_scheduler/frame_late`` and
 and ``u_buffer0``'s ``rclk`` 540.0 ps). The dematcher's second repair round
 would level those memory pins, but it has given no database
 (``runs/dm_dematcher/eco.rst``).
+
+Eleventh pass: the dematcher after both repair rounds
+-----------------------------------------------------
+
+The dematcher's final database is now the one after its two repair rounds
+on the routed database (``runs/dm_dematcher/eco.rst``), and the top was
+rebuilt from synthesis on its new views (``make top-final THREADS=6``).
+``make flat-timing TIMING_SESSIONS=3`` and ``make clock-skew
+TIMING_SESSIONS=2`` ran on the final netlists and SPEF of the three levels
+(the eleventh pass's top and dematcher, the ninth pass's lane;
+``eleventh_run``). Flat timing still fails only inside the dematcher, now
+on fewer paths: setup -126.4 ps at func SS on 8 endpoints (TNS -369.9 ps),
+hold -1.2 ps at FF on 1 endpoint in both modes, the paths of its own
+sign-off run.
+
+================================ ================ ================
+figure (SS)                      tenth pass       eleventh pass
+================================ ================ ================
+lanes' sinks                     485.0 to 526.6   481.6 to 520.7
+dematcher's sinks                467.2 to 562.5   470.6 to 530.2
+top's own registers              453.4 to 481.6   433.8 to 461.8
+insertion, all clk sinks         562.5 ps         530.2 ps
+skew, all clk sinks              109.2 ps         96.3 ps
+skew, all clk sinks (FF)         67.3 ps          64.4 ps
+skew, top's own registers        28.2 ps          27.9 ps
+================================ ================ ================
+
+``make clock-skew`` passes: the dematcher's levelling took the late
+memory clock pins in, and its latest sinks are now its ``stage_data``
+registers (526.2 to 530.2 ps). The window runs from the top's
+``u_unpacker`` registers (433.8 ps) to them, 3.7 ps inside the limit.
