@@ -23,6 +23,14 @@ PARTITION_ECO ?= dm_lane dm_dematcher
 # made its databases, since the detailed router's result depends on it.
 PARTITION_ECO_ARGS_dm_dematcher ?= ECO_ROUTE_MODE=local SETUP_SLACK_MARGIN=10 CLOCK_LEVEL_WINDOW_PS=30 NUM_CORES=12
 partition_eco_args = $(PARTITION_ECO_ARGS_$(1))
+
+# Every stage of a partition runs on a fixed thread count, whatever THREADS
+# or PARTITION_THREADS say, since global placement and the detailed router
+# give a different database on a different count: the lane on 4 threads, the
+# count of its signed-off rounds, and the dematcher on 11, the count of its
+# committed route (its rounds on 12, above).
+PARTITION_ROUTE_ARGS_dm_lane ?= NUM_CORES=4
+PARTITION_ROUTE_ARGS_dm_dematcher ?= NUM_CORES=11
 # the settings, where a partition has any, join the digests of the rounds
 partition_eco_settings = $(if $(call partition_eco_args,$(1)),echo "$(call partition_eco_args,$(1))";)
 
