@@ -20,9 +20,19 @@ PARTITION_ECO ?= dm_lane dm_dematcher
 # costs router passes at about 10 minutes each there, and the flat window
 # needs only the late memory pins and the earliest groups
 # (runs/dm_dematcher/eco.rst). Its rounds run on 12 threads, the count that
-# made its databases, since the detailed router's result depends on it.
-PARTITION_ECO_ARGS_dm_dematcher ?= ECO_ROUTE_MODE=local SETUP_SLACK_MARGIN=10 CLOCK_LEVEL_WINDOW_PS=30 NUM_CORES=12
+# made its databases, since the detailed router's result depends on it. A
+# buffer that its levelling puts behind a leaf buffer takes the leaf's own
+# master (clock_level.tcl).
+PARTITION_ECO_ARGS_dm_dematcher ?= ECO_ROUTE_MODE=local SETUP_SLACK_MARGIN=10 CLOCK_LEVEL_WINDOW_PS=30 \
+  CLOCK_LEVEL_LEAF_MASTER=driver NUM_CORES=12
 partition_eco_args = $(PARTITION_ECO_ARGS_$(1))
+# Rounds on the extracted wires of the round before, from the second to this
+# one (partition_eco_post.tcl); each runs only where the round before left a
+# miss. The lane's sign-off stands on two; the dematcher's second round left
+# a setup and a clock slew miss on nets that it made or resized
+# (runs/dm_dematcher/eco.rst, eleventh pass).
+PARTITION_ECO_ROUNDS_dm_dematcher ?= 3
+partition_eco_rounds = $(or $(PARTITION_ECO_ROUNDS_$(1)),2)
 
 # Every stage of a partition runs on a fixed thread count, whatever THREADS
 # or PARTITION_THREADS say, since global placement and the detailed router
@@ -114,9 +124,9 @@ $(1)-route: $(1)-cts
 
 # Timing repair on the routed database, redone when the router's result or
 # the repair scripts changed: a first round on the router's wires and, where
-# its extracted wires leave a slack negative, a second round on them. Its
-# database stands in for the router's in the final stage of the partitions
-# in PARTITION_ECO.
+# its extracted wires leave a miss, a second round on them, and so on up to
+# partition_eco_rounds. The last round's database stands in for the
+# router's in the final stage of the partitions in PARTITION_ECO.
 $(1)-eco: $(1)-route
 	results=$$(call partition_results,$(1)); \
 	digest=$$$$( ($(call partition_eco_settings,$(1)) cat flow/scripts/partition_extract.tcl flow/scripts/partition_eco.tcl flow/scripts/eco_round.tcl flow/scripts/clock_slew_repair.tcl flow/scripts/port_repeaters.tcl) | sha256sum | cut -d' ' -f1); \
@@ -128,18 +138,30 @@ $(1)-eco: $(1)-route
 	    RUN_LOG_NAME_STEM=5_4_eco $(call partition_eco_args,$(1)) || exit 1; \
 	  echo $$$$digest > $$$$results/.eco_inputs; \
 	fi; \
-	post=$$$$( ($(call partition_eco_settings,$(1)) cat flow/scripts/partition_eco_post.tcl flow/scripts/partition_eco_extract.tcl flow/scripts/eco_round.tcl flow/scripts/clock_slew_repair.tcl flow/scripts/clock_level.tcl flow/scripts/clock_balance.tcl $$$$results/5_4_eco.odb) | sha256sum | cut -d' ' -f1); \
-	if [ ! -f $$$$results/5_5_eco.odb ] || [ "$$$$post" != "$$$$(cat $$$$results/.eco_post_inputs 2>/dev/null)" ]; then \
-	  rm -f $$$$results/5_5_eco.odb $$$$results/5_5_eco.spef; \
-	  $(call partition_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_eco_post.tcl \
-	    RUN_LOG_NAME_STEM=5_5_eco $(call partition_eco_args,$(1)) || exit 1; \
-	  if ! cmp -s $$$$results/5_4_eco.odb $$$$results/5_5_eco.odb; then \
-	    $(call partition_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_eco_extract.tcl \
-	      RUN_LOG_NAME_STEM=5_5_extract || exit 1; \
+	prev=5_4_eco; \
+	for round in $$$$(seq 2 $(call partition_eco_rounds,$(1))); do \
+	  out=5_$$$$((round + 3))_eco; \
+	  stamp=$$$$results/.eco_post_inputs$$$$([ $$$$round = 2 ] || echo _$$$$round); \
+	  post=$$$$( ($(call partition_eco_settings,$(1)) cat flow/scripts/partition_eco_post.tcl flow/scripts/partition_eco_extract.tcl flow/scripts/eco_round.tcl flow/scripts/clock_slew_repair.tcl flow/scripts/clock_level.tcl flow/scripts/clock_balance.tcl $$$$results/$$$$prev.odb) | sha256sum | cut -d' ' -f1); \
+	  if [ ! -f $$$$results/$$$$out.odb ] || [ "$$$$post" != "$$$$(cat $$$$stamp 2>/dev/null)" ]; then \
+	    rm -f $$$$results/$$$$out.odb $$$$results/$$$$out.spef; \
+	    if [ $$$$round -gt 2 ] && [ ! -f $$$$results/$$$$prev.spef ]; then \
+	      echo "eco round $$$$round: not needed, round $$$$((round - 1)) changed nothing"; \
+	      cp $$$$results/$$$$prev.odb $$$$results/$$$$out.odb; \
+	    else \
+	      $(call partition_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_eco_post.tcl \
+	        RUN_LOG_NAME_STEM=$$$$out ECO_ROUND=$$$$round ECO_IN=$$$$prev ECO_OUT=$$$$out \
+	        $(call partition_eco_args,$(1)) || exit 1; \
+	      if ! cmp -s $$$$results/$$$$prev.odb $$$$results/$$$$out.odb; then \
+	        $(call partition_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_eco_extract.tcl \
+	          RUN_LOG_NAME_STEM=5_$$$$((round + 3))_extract ECO_OUT=$$$$out || exit 1; \
+	      fi; \
+	    fi; \
+	    echo $$$$post > $$$$stamp; \
 	  fi; \
-	  echo $$$$post > $$$$results/.eco_post_inputs; \
-	fi; \
-	cmp -s $$$$results/5_5_eco.odb $$$$results/5_route.odb || cp $$$$results/5_5_eco.odb $$$$results/5_route.odb
+	  prev=$$$$out; \
+	done; \
+	cmp -s $$$$results/$$$$prev.odb $$$$results/5_route.odb || cp $$$$results/$$$$prev.odb $$$$results/5_route.odb
 
 $(1)-final: $(1)-route $(if $(filter $(1),$(PARTITION_ECO)),$(1)-eco)
 	$(call partition_flow,$(1)) finish

@@ -12,7 +12,8 @@
 #   - a group (the flops behind one clock gate, or on one free leaf, as the
 #     tree stage groups them) whose mean arrival at SS lies more than the
 #     window before the mean of all flops gets a BUFx4f in front of its gate,
-#     or behind its leaf buffer for its free flops alone;
+#     or a buffer behind its leaf buffer for its free flops alone (a BUFx4f,
+#     or the leaf's own master, clock_level_leaf_master);
 #   - a memory clock pin more than the window before that mean gets a BUFx4f
 #     in front of it;
 #   - a group or memory clock pin more than the window after that mean,
@@ -112,10 +113,25 @@ proc clock_level_insert_before { iterm name } {
   $delay setPlacementStatus PLACED
 }
 
-# A BUFx4f behind a leaf buffer, for the leaf's flops alone
+# The buffer behind a leaf buffer: a BUFx4f, or with CLOCK_LEVEL_LEAF_MASTER
+# set to "driver", the leaf buffer's own master, since the new buffer drives
+# the whole wire of the leaf's flops. In the dematcher's second round of the
+# eleventh pass a BUFx4f took over an 18-flop group 46 um tall from a
+# BUFx16f and read 94.2 ps of clock slew at TT (runs/dm_dematcher/eco.rst).
+# The lane's signed-off rounds used the BUFx4f.
+proc clock_level_leaf_master { leaf } {
+  set master [$leaf getMaster]
+  if {[info exists ::env(CLOCK_LEVEL_LEAF_MASTER)] && $::env(CLOCK_LEVEL_LEAF_MASTER) eq "driver"
+      && [string match BUF* [$master getName]]} {
+    return $master
+  }
+  return [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+}
+
+# A buffer behind a leaf buffer, for the leaf's flops alone
 proc clock_level_insert_after { leaf name } {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set master [clock_level_leaf_master $leaf]
   set delay [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK

@@ -1,4 +1,4 @@
-# Second round of the repair on the routed database
+# Second and later rounds of the repair on the routed database
 # The first round (partition_eco.tcl) reads wire load models for every net
 # that it creates (EST-0027), so its clock nets, hold buffers and repeaters
 # can leave setup or hold short once they have wires: the lane read hold
@@ -10,8 +10,16 @@
 # after extract_parasitics it reported about 410,000 markers on the
 # untouched lane (partition_extract.tcl); the new database is extracted in
 # a session of its own (partition_eco_extract.tcl).
+# A later round (ECO_ROUND 3 on, from ECO_IN to ECO_OUT) does the same on
+# the extracted wires of the round before it: every round judges the nets
+# that it makes or resizes on estimated wires, and the dematcher's second
+# round left a setup miss and a clock slew miss on such nets
+# (runs/dm_dematcher/eco.rst, eleventh pass).
+set round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne "" ? $::env(ECO_ROUND) : 2}]
+set eco_in [expr {[info exists ::env(ECO_IN)] && $::env(ECO_IN) ne "" ? $::env(ECO_IN) : "5_4_eco"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] && $::env(ECO_OUT) ne "" ? $::env(ECO_OUT) : "5_5_eco"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_route.sdc
+load_design $eco_in.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -21,7 +29,7 @@ read_sdc $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports scan_en]
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$eco_in.spef
 }
 source [file dirname [info script]]/eco_round.tcl
 
@@ -47,12 +55,12 @@ if {[eco_route_mode] eq "local"} {
 lassign [eco_slack] setup hold
 set slew_pins [sta::max_slew_violation_count]
 set cap_pins [sta::max_capacitance_violation_count]
-puts [format "after round 1: setup %.1f ps, hold %.1f ps, %d clock nets over the slew limit, %d pins over the slew limit, %d over the capacitance limit, %d clock groups or memory pins outside the window, %d nets over a memory" \
-  $setup $hold $clock_nets $slew_pins $cap_pins $level_edits [llength $crossings]]
+puts [format "after round %d: setup %.1f ps, hold %.1f ps, %d clock nets over the slew limit, %d pins over the slew limit, %d over the capacitance limit, %d clock groups or memory pins outside the window, %d nets over a memory" \
+  [expr {$round - 1}] $setup $hold $clock_nets $slew_pins $cap_pins $level_edits [llength $crossings]]
 report_tns -digits 1
 if {$setup >= 0 && $hold >= 0 && $clock_nets == 0 && $slew_pins == 0 && $cap_pins == 0 && $level_edits == 0 && [llength $crossings] == 0} {
-  puts "eco round 2: not needed"
-  file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_5_eco.odb
+  puts "eco round $round: not needed"
+  file copy -force $::env(RESULTS_DIR)/$eco_in.odb $::env(RESULTS_DIR)/$eco_out.odb
   exit
 }
 report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -digits 1
@@ -65,7 +73,7 @@ remove_fillers
 # this round repairs slew and capacitance on the extracted wires first.
 # The clock groups are levelled before any other edit, so that the clock
 # slew repair and the timing repair see the levelled tree.
-eco_round 2 {
+eco_round $round {
   clock_level_routed
   clock_slew_repair $clock_limit $clock_cells
   repair_design_helper
@@ -76,4 +84,4 @@ eco_round 2 {
 } 1 $crossings
 filler_placement $::env(FILL_CELLS)
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/$eco_out.odb
