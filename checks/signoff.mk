@@ -51,9 +51,15 @@ define signoff_step
 
 endef
 
+# The two partitions' flows are the longest steps and share nothing, so they
+# run side by side (4 threads for the lane, 11 and 12 for the dematcher,
+# pinned in flow/partitions.mk); the other steps run one after another.
+SIGNOFF_SIDE_BY_SIDE = dm_lane-final dm_dematcher-final
+
 signoff:
 	rm -rf $(SIGNOFF_STEPS_DIR)
-	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,$(step)))
+	$(foreach step,$(SIGNOFF_SIDE_BY_SIDE),$(strip $(call signoff_step,$(step))) &) wait
+	$(foreach step,$(filter-out $(SIGNOFF_SIDE_BY_SIDE),$(SIGNOFF_STEPS)),$(call signoff_step,$(step)))
 	scripts/signoff_summary.sh table $(SIGNOFF_STEPS_DIR) $(SIGNOFF_SUMMARY) $(SIGNOFF_STEPS)
 
 # A level is signed off only by SIGNOFF PASS, though OPEN and PARTIAL exit 0.
