@@ -11,15 +11,18 @@ has its RX amplitude pins on the east edge. Revision B1 moves them to the
 north edge and changes the two amplitude budgets. Its other pins, its
 outline and its clock trees are the base's.
 
-The lane is signed off, and the dematcher and the top are not. Every figure below names the run
-that made it. In the sixth pass the dematcher was signed off as far as its
-open classes (setup, hold, slew and clock slew, ``runs/dm_dematcher/signoff.txt``).
-In the tenth pass the top was rebuilt from synthesis on both
-partitions' final views, and its full sign-off run is open only on IR (a
-tool row) and on the dematcher's own verdict (``runs/dm_top/tenth_pass.txt``).
-B1 ran on that top (``runs/dm_top_b1/tenth_pass.rst``). Where a figure
-comes from an older run, the section says so. Timing is at SS for setup and at FF for hold, with 5% derates
-and 30 ps (setup) and 8 ps (hold) of uncertainty.
+The lane is signed off, and the dematcher and the top are not. Every figure
+below names the run that made it. The hand-off views and the top's and
+B1's figures come from the tenth pass, when the top was rebuilt from
+synthesis on the lane's final views and the sixth pass's dematcher views
+(``runs/dm_top/tenth_pass.txt``, ``runs/dm_top_b1/tenth_pass.rst``). The
+dematcher's figures come from its eleventh-pass sign-off run, after two
+repair rounds on its routed database, which is still open on setup, hold,
+slew and clock slew (``runs/dm_dematcher/eleventh_pass_signoff.txt``). The
+flat clock figures come from the eleventh pass's netlists
+(``runs/flat_timing/eleventh_run``). Timing is at SS for setup and at FF
+for hold, with 5% derates and 30 ps (setup) and 8 ps (hold) of
+uncertainty.
 
 Hand-off views
 --------------
@@ -223,11 +226,14 @@ amplitude buses under B1's budgets, on the base and on B1
 
 Inside the block each lane's ports have half of the clk period on each side,
 and the dematcher's RX sample inputs a quarter and its other ports a half.
-The lane met them in its sign-off run (setup +14.8 ps and hold +4.7 ps over
-all endpoints, fifth pass, ``runs/dm_lane/signoff.txt``). The dematcher's
-sign-off run misses setup by 97.2 ps on 48 endpoints inside it (table entry
-controls into ``u_table/tbl_rdata``) and hold by 9.3 ps at FF on 13, and its
-port budgets are met (sixth pass, ``runs/dm_dematcher/signoff.txt``).
+The lane met them in its sign-off run (setup +14.8 ps and hold +4.2 ps over
+all endpoints, twelfth pass, ``runs/dm_lane/twelfth_pass.txt``). The
+dematcher's sign-off run misses setup by 126.4 ps on 10 endpoints inside it
+(the worst from a table entry control into ``u_table/tbl_rdata``) and hold
+by 1.2 ps at FF on one, inside ``u_drain`` (eleventh pass,
+``runs/dm_dematcher/eleventh_pass_signoff.txt``). The sixth pass's run
+found every miss inside the partition, so its port budgets were met, and
+the eleventh pass's ports were not read out one by one.
 
 Clocks
 ------
@@ -248,15 +254,15 @@ clock cell may be added, moved or resized.
      - run
    * - flat insertion, all clk sinks
      - 595 ps
-     - 562.5 ps SS, 360.6 ps FF
-     - tenth pass, ``make clock-skew`` (``runs/flat_timing/tenth_run``)
+     - 530.2 ps SS, 346.5 ps FF
+     - eleventh pass, ``make clock-skew`` (``runs/flat_timing/eleventh_run``)
    * - flat skew, all clk sinks
      - 100 ps
-     - 109.2 ps SS, 67.3 ps FF
+     - 96.3 ps SS, 64.4 ps FF
      - same
    * - skew, top's own registers
      - 40 ps
-     - 28.2 ps SS, 22.2 ps FF
+     - 27.9 ps SS, 17.8 ps FF
      - same
    * - dematcher, pin to registers (mean)
      - 325 +- 20 ps
@@ -306,18 +312,17 @@ clock cell may be added, moved or resized.
      - third pass (``runs/flat_timing``)
 
 The rows on the trunk and on the top's mean arrival come from the seventh
-pass's top and were not read again on the tenth pass's rebuild. On the
-tenth pass's top the lanes' sinks lie at 485.0 to 526.6 ps at SS, the
-dematcher's at 467.2 to 562.5 ps and the top's registers at 453.4 to
-481.6 ps (midway between early and late arrival, ``runs/flat_timing``).
-On the seventh pass's top they lay at 437.8 to 534.9, 459.7 to 555.1 and
-442.6 to 466.5 ps. The insertion limit is
-met, and the flat skew is missed because each partition spreads its own
-sinks by about 95 ps. The lane trunk pins arrive about 47 ps after their
-240 ps budget, which the lanes' own insertion, below its budget, takes up
-in the flat insertion figure. The port skew at the top is 6.6 ps in the
-seventh-pass sign-off run. B1's clock figures are in
-``runs/dm_top_b1/tenth_pass.rst``.
+pass's top and were not read again on later rebuilds. On the eleventh
+pass's netlists the lanes' sinks lie at 481.6 to 520.7 ps at SS, the
+dematcher's at 470.6 to 530.2 ps and the top's registers at 433.8 to
+461.8 ps (midway between early and late arrival, ``runs/flat_timing``), so
+the insertion and skew limits are met. On the tenth pass's top, on the
+sixth pass's dematcher, the flat skew was 109.2 ps, set by one late memory
+clock pin of the dematcher that its second repair round now levels. The
+lane trunk pins arrive about 47 ps after their 240 ps budget, which the
+lanes' own insertion, below its budget, takes up in the flat insertion
+figure. The port skew at the top is 6.6 ps in the seventh-pass sign-off
+run. B1's clock figures are in ``runs/dm_top_b1/tenth_pass.rst``.
 
 Power and IR drop
 -----------------
@@ -338,11 +343,13 @@ M7 pins, and 2% in each partition, fed over its M6 pins.
    * - ``dm_lane``
      - 18.0 mW
      - 0.58% (2%)
-     - lane sign-off, fifth pass (``runs/dm_lane/signoff.txt``)
+     - lane sign-off, fifth pass (``runs/dm_lane/signoff.txt``); 18.0 mW
+       again in the twelfth pass
    * - ``dm_dematcher``
      - 41.2 mW
      - 0.79% VDD, 0.62% VSS (2%)
-     - sixth-pass sign-off (``runs/dm_dematcher/signoff.txt``)
+     - sixth-pass sign-off (``runs/dm_dematcher/signoff.txt``); 41.2 mW
+       and IR passed again in the eleventh pass's run
    * - ``dm_top``, own cells
      - 3.16 mW
      - 0.77% VDD, 0.77% VSS (1%) in the fourth-pass trial
@@ -425,16 +432,13 @@ The memories have typical-only timing views, so the following are estimates:
 Open
 ----
 
-* Only the lane is signed off (``runs/dm_lane/signoff.txt``). The
+* Only the lane is signed off (``runs/dm_lane/twelfth_pass.txt``). The
   dematcher and the top are not.
-* The dematcher's final database is the sixth pass's router database,
-  without a repair on its routed wires, so its setup (-97.2 ps), hold
-  (-9.3 ps at FF), slew and clock slew misses stand
-  (``runs/dm_dematcher/eco.rst``). Its tree lies at 384 to 403 ps against
-  325 +- 20 ps.
+* The dematcher's sign-off run after two repair rounds on its routed
+  database misses setup (-126.4 ps), hold (-1.2 ps at FF), slew on 46 pins
+  and clock slew (94.2 ps on 18 pins) (``runs/dm_dematcher/eco.rst``). Its
+  tree lies at 384 to 403 ps against 325 +- 20 ps.
 * The top's sign-off run is open on IR, a tool row, and on the dematcher's
-  own verdict. Both revisions' figures rest on the sixth pass's dematcher,
-  and are made again once it changes.
-* Flat skew is 117.3 ps at SS (limit 100), seventh pass
-  (``runs/flat_timing``).
+  own verdict. The hand-off views and both revisions' figures rest on the
+  sixth pass's dematcher, and are made again once the dematcher is closed.
 * The hand-off holds no abstract (LEF and Liberty) of ``dm_top`` itself.

@@ -111,6 +111,9 @@ dm_dematcher round 2, box guides, crossings global  ECO route    -         -    
 dm_dematcher round 2, global router's corridors     ECO route    -         -         -           -        98      1,742 at pass 0; pass 5 stalled
 dm_dematcher same, route step by step               ECO route    -         -         -           -        86      lowest 67 at step 9; stopped
 dm_dematcher same, every guide cut to 7 gcells      routed       -126.4    -383.5    -1.2        -        0       9 passes; final database; sign-off OPEN
+dm_lane      rebuilt from synthesis, empty folder   routed       +14.8     0         +4.2        -        0       same figures; sign-off PASS again
+dm_dematcher rebuilt from synthesis, empty folder   global route -74.2     -         -           24       -       as in the sixth pass
+dm_dematcher same                                   routed       -97.2     -1377.3   -11.4       -        0       15 passes, 23,342 at pass 0; 1 h 35 min
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against

@@ -679,3 +679,54 @@ dematcher, with its rounds pinned to 12 threads. A third run of the second
 round, with the levelling sized to its group and the table's long nets
 repaired on the extracted wires, is the next step; it was not run in this
 pass.
+
+Twelfth pass: the chain rebuilt from an empty build folder
+----------------------------------------------------------
+
+The build folder of the eleventh pass was lost with its machine, so the
+dematcher was built again from synthesis by the committed flow (``make
+dm_dematcher-final dm_dematcher-abstract``; every stage on 11 threads, the
+rounds on 12), beside the lane's rebuild on 4 threads. Placement, the tree
+and the global route came out as recorded in the sixth pass: setup -29.9 ps
+and hold +1.4 ps after the tree with 2,190 hold buffers, and at global route
+-403.0 / -28.2 ps before the data repair, +0.2 / +10.0 ps after it, and
+24 overflows with setup -74.2 ps on the route that is kept.
+
+The detailed route ended with no marker in 15 passes (1 h 35 min, peak
+24.3 GB), as in the sixth pass, but not along the same path:
+
+=========== ======= ======= ======= ======= ======= ======= ======= ======= =======
+pass        0       1       2       3       4       6       8       10      14
+=========== ======= ======= ======= ======= ======= ======= ======= ======= =======
+sixth pass  18,685  5,773   5,272   952     480     227     112     26      0
+this pass   23,342  6,003   5,465   973     480     235     112     26      0
+=========== ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+The same count came out at pass 0 in an earlier start of this rebuild that
+was cut off by a machine restart, so the router repeats itself on this
+machine at 11 threads. The sixth pass's database was made on another
+machine, and its files went with it, so the two cannot be compared shape
+for shape. Its extracted wires, read in a session of their own before any
+repair, give the sixth pass's figures exactly (setup -97.2 ps, TNS
+-1,377.3 ps, hold -11.4 ps), and the first round's repair was nearly the
+same as the eighth pass's on the sixth pass's database: 78 buffers and 21
+resizes for slew and capacitance, 110 hold buffers, and 500 touched nets
+(502 there).
+
+The first round's repair commands took under a minute. Its route of the
+500 touched nets inside their own boxes fell slowly after pass 3, in passes
+of 9 to 11 minutes that used about two threads (the router's cpu time over
+its elapsed time):
+
+======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+pass    0       1       2       3       4       5       6       7       8       9
+======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+markers 14,837  2,635   2,188   924     830     805     765     736     687     570   
+======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+The eighth pass's first round on the sixth pass's database fell the same
+way (980 at pass 3, 417 at pass 9) and ended at 0 in 22 passes. This one
+was still routing when the pass had to end, so the second and third rounds,
+the levelling with the leaf's own master, and a sign-off run on the rebuilt
+database have not run. The build folder keeps the routed database, so a
+later run starts from the first round.

@@ -11,71 +11,69 @@ what is seen at its ports and registers in `doc/interface.rst`.
 
 ![Top level, placed](runs/dm_top/placement.png)
 
-The lane is signed off (`SIGNOFF PASS`, `runs/dm_lane/signoff.txt`). In the
-ninth pass both rounds of its repair on the routed database ran again, the
-second now levelling its clock groups and memory clock pins on the first
-round's extracted wires (`runs/dm_lane/clock_level.rst`): it signed off
-again with an internal clock skew of 38.1 ps (81.3 ps before), and its
-release run (`signoff run signoff/dm_lane.toml --release -j 3 --out
-build/signoff/dm_lane_release`) passed again. The dematcher and the top are
-not signed off.
+## Status
 
-The dematcher, redesigned in the fourth pass after its engine channel proved
-unroutable (`runs/dm_dematcher/route_cause.rst`), repairs slew, setup, hold
-and clock slew on the wires of a first global route before the route that
-the detailed router follows, and routed with no marker in 15 router passes
-in the sixth pass. That database is still its final one. Its sign-off run
-passes every class but three: setup (-97.2 ps on 48 endpoints), hold at FF
-(-9.3 ps on 13 endpoints), slew on 83 pins and clock slew on 18 pins
-(`runs/dm_dematcher/signoff.txt`). The repair on the routed database, which
-mends such misses on the lane, has not yet given it a usable database
-(`runs/dm_dematcher/eco.rst`). A global route of the touched nets sent them
-round copy A's corner, and a route of the whole netlist again undid the
-repair. A first round that routes each touched net inside its own pins' box
-routed clean and took setup to -70.8 ps with hold met, but left five nets
-over memories (one from the router's own route), three of them across
-supply pins (routing and LVS shorts).
-In the tenth pass a second round on that database levelled the clock groups,
-repaired setup and hold on its extracted wires and routed those five nets
-again in guides clear of the memories. Its router fell from 1,577 markers to
-73 in five passes and then stalled twice in its first guide-tile pass, in
-one worker over copy A's corner that must carry two of those nets over a
-memory on M5 or M6 (31 and 66 minutes). Its tree misses its budget (384 to
-403 ps against 325 +- 20 ps), and a trial that met it at the tree stage read
-216 ps of root slew on global-route wires (`runs/dm_dematcher/clock_tree.rst`).
+| level | verdict | open classes | record |
+|---|---|---|---|
+| dm_lane | `SIGNOFF PASS` | none | twelfth pass, rebuilt from synthesis, `runs/dm_lane/twelfth_pass.txt` |
+| dm_dematcher | `SIGNOFF OPEN` | slack, clocks, electrical | eleventh pass, `runs/dm_dematcher/eleventh_pass_signoff.txt` |
+| dm_top | `SIGNOFF OPEN` | ir (tool row), levels | tenth pass, `runs/dm_top/tenth_pass.txt` |
+| dm_top_b1 | `SIGNOFF OPEN` | ir (tool row), levels | tenth pass, `runs/dm_top_b1/tenth_pass.rst` |
 
-In the tenth pass the top was rebuilt from synthesis (`make top-final`) on
-the ninth pass's lane views and the sixth pass's dematcher views. Its global
-router now assigns layers by resistance, since the `rst_n` repeater chain to
-the east reset synchronizer had gone to M2 and `tx_amp_data` lost 80 ps
-between placement and global route, where the repair then cycled for 47
-minutes (`runs/dm_top/resistance_aware.rst`). The rebuild needed no setup
-repair at global route and routed clean, so `make top-final` from a clean
-build now gives the top. Its full sign-off run passes every class but IR,
-where the check draws the dematcher's current at its centre (a tool row,
-`runs/dm_top/ir_cause.rst`), and levels, which waits for the dematcher.
-Setup is +44.2 ps and hold +7.1 ps in both modes, and DRC, LVS and clock
-slew pass (`runs/dm_top/tenth_pass.txt`). Over the final netlists (the
-ninth pass's lane, the sixth pass's dematcher, the tenth pass's top), flat
-timing misses only on the dematcher's own paths, flat insertion is
-562.5 ps at SS (limit 595), the top's own registers lie within 28.2 ps
-(limit 40), and flat skew over all sinks is 109.2 ps at SS (limit 100;
-112.4 ps in the ninth pass). The window runs from the top's
-`u_scheduler` and `u_packer` registers (453.4 ps) to the dematcher's
-`u_drain/u_buffer1/u_regfile/rclk` (562.5 ps) (`runs/flat_timing`).
+The lane is signed off. In the twelfth pass it was rebuilt from synthesis
+in an empty build folder on a new machine (`make dm_lane-final
+dm_lane-abstract`), and its sign-off run gave `SIGNOFF PASS` again with the
+same figures (setup +14.8 ps, hold +4.2 ps at FF, clock skew 38.1 ps).
+
+The dematcher routes clean and repairs its misses on the routed database in
+rounds, each on the extracted wires of the round before
+(`runs/dm_dematcher/eco.rst`). After the eleventh pass's two rounds its
+sign-off run passes 25 checks, DRC, LVS and IR among them, but misses
+three classes: setup -126.4 ps on 10 endpoints and hold -1.2 ps on one,
+46 pins over the slew limit at SS, and 94.2 ps of clock slew at TT on one group of
+18 registers. Each of those comes from an edit of the second round that its
+estimate judged wrongly. The levelling put a BUFx4f in front of a group that
+a BUFx16f drove, and a buffer on a 117 um table net was upsized without its
+driver. The levelling now takes the leaf's own master, and a third round
+repairs the second round's nets on their extracted wires.
+
+In the twelfth pass the dematcher was rebuilt from synthesis in an empty
+build folder by the committed flow. Its route again ended with no marker in
+15 passes, and its extracted wires read the sixth pass's figures exactly
+(setup -97.2 ps, hold -11.4 ps). Its first repair round was still routing
+when the pass ended, so the third round has no figure yet.
+
+The top passes every class but two in its tenth-pass run (setup +44.2 ps and
+hold +7.1 ps in both modes). Its IR check draws the dematcher's whole current
+at one column at the dematcher's centre, which is a tool row
+(`runs/dm_top/ir_cause.rst`), and its levels check waits for the dematcher.
+The eleventh pass rebuilt the top on that pass's dematcher views for the flat
+figures, but its sign-off record was lost with its machine. On those final
+netlists flat timing misses only on the dematcher's own paths (setup
+-126.4 ps, hold -1.2 ps), and the flat clock meets its budget: insertion
+530.2 ps at SS (limit 595), skew over all clk sinks 96.3 ps at SS and
+64.4 ps at FF (limit 100), and the top's own registers within 27.9 ps
+(limit 40) (`runs/flat_timing/eleventh_run`).
 
 Revision B1, the RX amplitude bus moved to the north edge, is a script on
 the routed base top (`make b1`, `eco/`). On the tenth pass's top its
-amplitude ports meet their budgets (RX setup +101.4 ps, TX +177.4 ps at
-SS) with 27 of the top's cells changed (0.31%), none in the partitions, and
-the clock trees unchanged (frozen passes). Its sign-off run is open on the
-same two rows as the base (`runs/dm_top_b1/tenth_pass.rst`). `make handoff` and
-`make handoff-b1` collect the views that chip integration needs (collected
-from the tenth pass's databases with `make handoff-collect
-handoff-b1-collect`, 36 files each), and
+amplitude ports meet their budgets (RX setup +101.4 ps, TX +177.4 ps at SS)
+with 27 of the top's cells changed (0.31%), none in the partitions, and the
+clock trees unchanged. Its sign-off run is open on the same two rows as the
+base (`runs/dm_top_b1/tenth_pass.rst`). `make handoff` and `make
+handoff-b1` collect the views that chip integration needs, and
 `doc/integration.rst` describes the block's pins, budgets, clocks, power,
-scan and resets for it. Release 1.0 is not made, because the dematcher is
-not signed off.
+scan and resets.
+
+No `make signoff` run from a clean checkout has completed, so release 1.0 is
+not made. One such run takes longer than a working session on this machine.
+In the twelfth pass's rebuild the lane took 2 h 9 min on 4 threads. The
+dematcher took 35 minutes to global route and 1 h 35 min of detailed
+routing on 11 threads, and its first repair round alone ran for over two
+hours on 12, with two more rounds, the top (1 to 2 hours), B1 and the
+sign-off runs still to follow. The build folder keeps every stage, and a
+stage is redone only when the content of its inputs changes, so a run that
+is cut off resumes from its last finished stage where the folder is kept.
 
 Timing figures are at SS (setup) and FF (hold) with the 5% derates and
 30 / 8 ps of uncertainty, and the memories have typical-only views, so every
@@ -99,16 +97,15 @@ figure that rests on them is an estimate. The runs are in
 | scan shift simulation | every chain, final netlist | lane (1,350 flops) passes on the ninth pass's final netlist, dematcher (5,173 flops) on the sixth pass's; top (four chains of 2,700, 2,700, 6,076 and 145 flops) passes on the tenth pass's netlists | `make scan-shift-NAME`, `make scan-shift-bad` |
 | lane setup slack after the tree (SS) | no worse than -50 ps | +72.0 ps | `make dm_lane-cts`, `runs/README.rst` |
 | lane hold slack after the tree (FF) | no worse than 0 | +8.4 ps (1,722 hold buffers, memories in the registers' window) | same |
-| lane slack, routed (sign-off) | 0 | setup +14.8 ps, hold +4.2 ps at FF; clock slew 41.7 ps at TT against 60; clock skew 38.1 ps (81.3 ps before the levelling on routed wires); `SIGNOFF PASS`, and the release run passes too | round 1 by the commands of `make dm_lane-eco`, `make dm_lane-final dm_lane-abstract PARTITION_THREADS=4`, `signoff run signoff/dm_lane.toml -j 4 --record` and `signoff run signoff/dm_lane.toml --release -j 3 --out build/signoff/dm_lane_release`, ninth pass; the same figures in the tenth pass's run (`-j 5 --record`); `runs/dm_lane/signoff.txt`, `runs/dm_lane/clock_level.rst`, `runs/dm_lane/tenth_pass.txt` |
-| dematcher slack, routed (sign-off) | 0 | setup -97.2 ps (48 endpoints, func SS), hold -9.3 ps at FF (13 endpoints); clock slew 71.3 ps at TT on 18 pins; 83 pins over the slew limit at SS; the router's database, without the repair on it | `make dm_dematcher-final dm_dematcher-abstract`, `signoff run signoff/dm_dematcher.toml -j 8 --record`, sixth pass, `runs/dm_dematcher/signoff.txt` |
-| dematcher, repair round in each net's box (not final) | 0 | setup -70.8 ps (13 endpoints), hold met, 26 slew pins at SS, clock slew 67.5 ps on 14 pins at TT; 0 router markers, but 3 M4 shorts over two memories (routing and LVS fail) | round 1 through the flow's run target in the dematcher's build, finished in a scratch build, sign-off in a scratch copy of the configuration, eighth pass, `runs/dm_dematcher/eco.rst`, `runs/dm_dematcher/eco_local_round1_signoff.txt` |
+| lane slack, routed (sign-off) | 0 | setup +14.8 ps, hold +4.2 ps at FF; clock slew 41.7 ps at TT against 60; clock skew 38.1 ps (81.3 ps before the levelling on routed wires); `SIGNOFF PASS`, and the release run passes too | rebuilt from synthesis in an empty build folder, `make dm_lane-final dm_lane-abstract` and `signoff run signoff/dm_lane.toml -j 4 --record`, twelfth pass, `runs/dm_lane/twelfth_pass.txt`; the same figures in the ninth and tenth passes, with the release run (`signoff run signoff/dm_lane.toml --release -j 3`) in the ninth, `runs/dm_lane/signoff.txt`, `runs/dm_lane/clock_level.rst` |
+| dematcher slack, routed (sign-off) | 0 | setup -126.4 ps (10 endpoints, func SS), hold -1.2 ps at FF (1 endpoint); clock slew 94.2 ps at TT on 18 pins; 46 pins over the slew limit at SS; after both repair rounds on the routed database | `make dm_dematcher-final dm_dematcher-abstract` (two rounds, since made three), `signoff run signoff/dm_dematcher.toml -j 8 --record`, eleventh pass, `runs/dm_dematcher/eleventh_pass_signoff.txt`, `runs/dm_dematcher/eco.rst` |
 | dematcher setup / hold after the tree | as above | -29.9 ps (one endpoint) / +1.4 ps (2,190 hold buffers), regrouped | `make dm_dematcher-cts`, `runs/dm_dematcher/regroup.rst` |
 | top slack, routed (sign-off) | 0 | setup +44.2 ps, hold +7.1 ps, both modes; clock slew, DRC and LVS pass; open on IR (tool row) and levels | rebuilt from synthesis, `make top-final THREADS=3`, `signoff run signoff/dm_top.toml -j 6 --record`, tenth pass, `runs/dm_top/tenth_pass.txt` |
-| flat clock insertion | at most 595 ps | 562.5 ps at SS (all clk sinks), 360.6 ps at FF, tenth pass (third pass 719.6 ps) | `make clock-skew TIMING_SESSIONS=2`, `runs/flat_timing/tenth_run` |
-| top's own registers | within 40 ps | 28.2 ps at SS, 22.2 ps at FF (flat, tenth pass); flat skew over all clk sinks 109.2 ps at SS (112.4 ps in the ninth pass), 67.3 ps at FF against 100 | same |
-| flat timing | setup and hold met in func and shift at SS and FF | setup -97.2 ps at func SS (40 endpoints), hold -9.3 ps at FF (10 endpoints, both modes), all inside the dematcher | `make flat-timing TIMING_SESSIONS=3`, tenth pass, `runs/flat_timing/tenth_run` |
-| global route overflow | 0 | top 0 (tenth pass), lane 0, dematcher 24 after 15 extra passes (sixth pass, with the repair at global route; 58 with the seventh pass's second repair), cleared by the detailed route | `make dm_dematcher-grt`, `runs/dm_dematcher/eco.rst` |
-| detailed route violations | 0 | lane 0 (and 0 after both repair rounds), top 0 (tenth pass), dematcher 0 after 15 passes (18,685 at pass 0, 952 at pass 3; sixth pass); the seventh pass's second repair at global route stalled at 275 markers after 14 passes and was taken out (`runs/dm_dematcher/eco.rst`) | `make dm_lane-final`, `make dm_dematcher-final`, `make top-final` |
+| flat clock insertion | at most 595 ps | 530.2 ps at SS (all clk sinks), 346.5 ps at FF (third pass 719.6 ps) | `make clock-skew TIMING_SESSIONS=3`, eleventh pass, `runs/flat_timing/eleventh_run` |
+| top's own registers | within 40 ps | 27.9 ps at SS, 17.8 ps at FF; flat skew over all clk sinks 96.3 ps at SS (109.2 ps in the tenth pass), 64.4 ps at FF against 100 | same |
+| flat timing | setup and hold met in func and shift at SS and FF | setup -126.4 ps at func SS (8 endpoints), hold -1.2 ps at FF (1 endpoint, both modes), all inside the dematcher | `make flat-timing`, eleventh pass, `runs/flat_timing/eleventh_run` |
+| global route overflow | 0 | top 0 (tenth pass), lane 0, dematcher 24 after 15 extra passes (sixth pass, and the same in the twelfth pass's rebuild), cleared by the detailed route | `make dm_dematcher-final`, `runs/dm_dematcher/eco.rst` |
+| detailed route violations | 0 | lane 0 (and 0 after both repair rounds, twelfth pass), top 0 (tenth pass), dematcher 0 after 15 passes (twelfth pass, 23,342 at pass 0 and 973 at pass 3) and 0 after each of the eleventh pass's two repair rounds | `make dm_lane-final`, `make dm_dematcher-final`, `make top-final`, `runs/dm_dematcher/eco.rst` |
 | static IR drop | partitions 2%, top 1% | lane 0.55% (ninth pass); dematcher VDD 0.79%, VSS 0.62% (sixth pass); top 2.02% VDD, 1.92% VSS with the dematcher's current drawn at its centre (tool row, seventh pass, `runs/dm_top/ir_cause.rst`); 0.77% on the top's own cells in the fourth-pass trial | `signoff run signoff/NAME.toml`, `runs/NAME/signoff.txt` |
 | outline | 2:1 | 429.84 x 214.92 um, 2.000 | `make top-floorplan-check` |
 | partition utilization | 46% | lane 46.8% (routed, sign-off); dematcher 51.7% (routed, sign-off; 47% placed, with the 1,020 added row flops) | sign-off placement; `make top-floorplan-check` |
@@ -119,45 +116,29 @@ figure that rests on them is an estimate. The runs are in
 | B1 changed instances | top 4%, each partition 1% | top 27 of 8,776 (0.31%), lanes and dematcher 0 | `make b1-check`, same |
 | B1 sign-off | SIGNOFF PASS | setup +44.2 ps, hold +8.4 ps; frozen, crossings, clocks, DRC and LVS pass (28 checks); open on IR (tool row) and levels | `signoff run signoff/dm_top_b1.toml -j 5 --record`, tenth pass, `runs/dm_top_b1/tenth_pass.rst` |
 
-Each failing check is a row in `signoff/pending`. The sixth pass's
-sign-off run of the dematcher is kept in `runs/dm_dematcher/signoff.txt`,
-the tenth pass's sign-off runs of the top and of B1 in
+Each failing check is a row in `signoff/pending`. The dematcher's
+sign-off runs are kept in `runs/dm_dematcher` (the eleventh pass's in
+`eleventh_pass_signoff.txt`, the sixth pass's router database in
+`signoff.txt`), the tenth pass's runs of the top and of B1 in
 `runs/dm_top/tenth_pass.txt` and `runs/dm_top_b1/tenth_pass.rst`, and the
-flat timing and flat clock figures in `runs/flat_timing`. No pass has yet
-run the command that rebuilds every level from a clean checkout (`make
-signoff`): the figures come from the stage targets named in the table, on
-one build. The dematcher's final database is its router's own, which that
-command rebuilds, since its repair on the routed database is not in
-`PARTITION_ECO`.
-
-In the tenth pass the lane's repair rounds ran again by make and gave the
-same databases and views, and its sign-off ran again on its rewritten GDS
-(`SIGNOFF PASS`, `runs/dm_lane/tenth_pass.txt`). The top's and B1's
-recorded runs started before that, so their levels checks also failed the
-lane and their power checks counted each lane at zero (44.4 mW recorded in
-`runs/signoff.csv`); a scratch run of the top's power and levels checks
-afterwards read 116.5 mW and passed the lane (`runs/dm_top/tenth_pass.txt`).
+flat timing and flat clock figures in `runs/flat_timing`. The figures come
+from the stage targets named in the table, on one build each pass, since
+no `make signoff` run has completed.
 
 ## Known weaknesses
 
-These are open after the tenth pass through the flow:
+These are open after the twelfth pass through the flow:
 
-* The dematcher's repair on its routed database has not yet given it a
-  usable database. With an incremental or a plain global route its new
-  nets went round the untouched wires (setup -1,844 ps and -315.1 ps on the
-  new wires); routing the whole netlist again read -98.9 ps on its new
-  global route; routing only the touched nets inside their own pins' box,
-  with the other cells held in place, took setup from -97.2 ps to -70.8 ps
-  and cleared hold, but its guides crossed two memories and the router drew
-  three M4 wires over their supply pins, which the router did not report
-  and sign-off's routing and LVS checks did (`runs/dm_dematcher/eco.rst`).
-  Guides that leave the memories out stalled the router in its guide-tile
-  passes, once in the first round (ninth pass, about 100 markers) and
-  twice in a second round that routed the first round's five memory
-  crossings again (tenth pass, 73 markers, one worker over copy A's corner
-  for up to 66 minutes), so no round has reached sign-off. Nets such as the
-  first round's `net12761`, whose repeater sits east of copy A's low memory
-  and whose sink sits west of it, must cross that memory on M5 or M6.
+* The dematcher's repair rounds on the routed database are slow and leave
+  misses that each round's estimate judged wrongly. The eleventh pass's two
+  rounds routed clean (the second in 9 router passes, with every guide cut
+  into pieces of seven gcells so that the router's guide-tile passes no
+  longer merge a whole corner into one worker) and left setup -126.4 ps,
+  hold -1.2 ps, 46 slew pins and 94.2 ps of clock slew. The first round
+  routes its 500 touched nets inside their own pins' box and takes about
+  two hours, most of it in router passes that run on one or two threads in
+  one congested window (`runs/dm_dematcher/eco.rst`). The third round and
+  the levelling that keeps the leaf's own master have not finished a run.
 * The dematcher's tree misses its budget: its register groups lie at 384 to
   403 ps from its pin at SS against 325 +- 20 ps. A third trial, with gate
   taps beside their gates, leaf buffers below them and a line without
@@ -174,14 +155,10 @@ These are open after the tenth pass through the flow:
   column at its centre, on each of its M6 supply pins, so nearly all of the
   drop at the dematcher falls in 2.7 um of its own pin (2.02% VDD and
   1.92% VSS, seventh pass, and the same with signoff 1.6d in the eighth
-  and tenth). The row is a tool row, and the dematcher's own
-  IR check and the top's on its own cells stand in for it.
-* Flat skew over all clk sinks is 109.2 ps at SS against 100 (tenth
-  pass). The lanes no longer set either end since their groups are
-  levelled on the routed wires; the window runs from the top's
-  `u_scheduler` and `u_packer` registers (453.4 ps) to the dematcher's
-  `u_drain/u_buffer1/u_regfile/rclk` (562.5 ps), which the dematcher's
-  second round would level (`runs/flat_timing`).
+  and tenth). The installed command is still 1.6d, and no top database
+  was built in the twelfth pass to try it again. The row is a tool row,
+  and the dematcher's own IR check and the top's on its own cells stand in
+  for it.
 * The second round's clock slew repair runs after its levelling, so a leaf
   net that it splits is not levelled again (the lane's round split
   `clknet_0_g_pair[2].pair_clk`); the lane's skew of 38.1 ps includes it.
@@ -192,9 +169,14 @@ These are open after the tenth pass through the flow:
   which sign-off's modes hold off. A session with those arcs on read
   +56.3 ps on a scratch rebuild with the same settings
   (`runs/dm_top/resistance_aware.rst`).
-* The top and B1 are built on the sixth pass's dematcher, so both are
-  built again once the dematcher changes, and B1 has not been run on a
-  closed base.
+* The top and B1 were last signed off on the sixth pass's dematcher. The
+  eleventh pass's top, built on that pass's dematcher, gave the flat
+  figures but its sign-off record was lost with its machine, and B1 has not
+  run on a closed base.
+* One `make signoff` run from a clean checkout takes longer than a working
+  session on this machine (about ten hours at the twelfth pass's
+  figures), so it completes only where the build folder is kept between
+  sessions.
 * The second round's search for nets over a memory judges a memory's whole
   outline, so it also names M4 wires over the register files that sign-off
   accepts (`u_table/net6741` in the sixth pass's router database).
