@@ -721,7 +721,7 @@ its elapsed time):
 ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
 pass    0       1       2       3       4       5       6       7       8       9
 ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
-markers 14,837  2,635   2,188   924     830     805     765     736     687     570   
+markers 14,837  2,635   2,188   924     830     805     765     736     687     570
 ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
 
 The eighth pass's first round on the sixth pass's database fell the same
