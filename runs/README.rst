@@ -114,6 +114,7 @@ dm_dematcher same, every guide cut to 7 gcells      routed       -126.4    -383.
 dm_lane      rebuilt from synthesis, empty folder   routed       +14.8     0         +4.2        -        0       same figures; sign-off PASS again
 dm_dematcher rebuilt from synthesis, empty folder   global route -74.2     -         -           24       -       as in the sixth pass
 dm_dematcher same                                   routed       -97.2     -1377.3   -11.4       -        0       15 passes, 23,342 at pass 0; 1 h 35 min
+dm_dematcher same, first repair round               ECO route    -         -         -           -        389     14 passes, 2 h 55 min; stopped
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against

@@ -714,19 +714,27 @@ resizes for slew and capacitance, 110 hold buffers, and 500 touched nets
 (502 there).
 
 The first round's repair commands took under a minute. Its route of the
-500 touched nets inside their own boxes fell slowly after pass 3, in passes
-of 9 to 11 minutes that used about two threads (the router's cpu time over
-its elapsed time):
+500 touched nets inside their own boxes fell slowly after pass 3. Passes 0
+to 3 took 8 to 14 minutes each with 7 to 11 threads busy on average (the
+router's cpu time over its elapsed time); from pass 4 on each pass
+took 9 to 25 minutes with a cpu time of only 17 to 28 minutes. A debugger
+attached in pass 12 found one thread busy, in the maze search of a single
+net (``FlexGridGraph::search`` under ``FlexDRWorker::routeNet``), and the
+other eleven waiting for it, so each of these passes waits on one worker:
 
-======= ======= ======= ======= ======= ======= ======= ======= ======= =======
-pass    0       1       2       3       4       5       6       7       8       9
-======= ======= ======= ======= ======= ======= ======= ======= ======= =======
-markers 14,837  2,635   2,188   924     830     805     765     736     687     570
-======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+======= ======= ======= ======= ======= ======= ======= ======= =======
+pass    0       1       3       5       7       9       11      12      13
+======= ======= ======= ======= ======= ======= ======= ======= =======
+markers 14,837  2,635   924     805     736     570     489     463     389
+minutes 14.2    12.0    11.9    9.8     9.8     11.7    12.4    18.5    24.7
+======= ======= ======= ======= ======= ======= ======= ======= =======
 
 The eighth pass's first round on the sixth pass's database fell the same
-way (980 at pass 3, 417 at pass 9) and ended at 0 in 22 passes. This one
-was still routing when the pass had to end, so the second and third rounds,
-the levelling with the leaf's own master, and a sign-off run on the rebuilt
-database have not run. The build folder keeps the routed database, so a
-later run starts from the first round.
+way (980 at pass 3, 417 at pass 9) but ended at 0 in 22 passes and 1 h
+35 min, with passes of 8 to 10 minutes. Here the passes grew longer as the
+count fell, and after 14 passes and 2 h 55 min of routing, with 389
+markers left, the run was stopped so that the pass could land. The second
+and third rounds, the levelling with the leaf's own master, and a sign-off
+run on the rebuilt database have not run. The build folder keeps the
+routed database, so a later run starts from the first round, which is the
+step to shorten first.

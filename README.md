@@ -40,8 +40,10 @@ repairs the second round's nets on their extracted wires.
 In the twelfth pass the dematcher was rebuilt from synthesis in an empty
 build folder by the committed flow. Its route again ended with no marker in
 15 passes, and its extracted wires read the sixth pass's figures exactly
-(setup -97.2 ps, hold -11.4 ps). Its first repair round was still routing
-when the pass ended, so the third round has no figure yet.
+(setup -97.2 ps, hold -11.4 ps). Its first repair round was stopped after
+14 router passes and 2 h 55 min with 389 markers left, its late passes
+waiting on one worker, so the second and third rounds have no figure
+yet.
 
 The top passes every class but two in its tenth-pass run (setup +44.2 ps and
 hold +7.1 ps in both modes). Its IR check draws the dematcher's whole current
@@ -69,8 +71,8 @@ No `make signoff` run from a clean checkout has completed, so release 1.0 is
 not made. One such run takes longer than a working session on this machine.
 In the twelfth pass's rebuild the lane took 2 h 9 min on 4 threads. The
 dematcher took 35 minutes to global route and 1 h 35 min of detailed
-routing on 11 threads, and its first repair round alone ran for over two
-hours on 12, with two more rounds, the top (1 to 2 hours), B1 and the
+routing on 11 threads, and its first repair round alone routed for 2 h
+55 min on 12 without finishing, with two more rounds, the top (1 to 2 hours), B1 and the
 sign-off runs still to follow. The build folder keeps every stage, and a
 stage is redone only when the content of its inputs changes, so a run that
 is cut off resumes from its last finished stage where the folder is kept.
@@ -135,9 +137,10 @@ These are open after the twelfth pass through the flow:
   into pieces of seven gcells so that the router's guide-tile passes no
   longer merge a whole corner into one worker) and left setup -126.4 ps,
   hold -1.2 ps, 46 slew pins and 94.2 ps of clock slew. The first round
-  routes its 500 touched nets inside their own pins' box and takes about
-  two hours, most of it in router passes that run on one or two threads in
-  one congested window (`runs/dm_dematcher/eco.rst`). The third round and
+  routes its 500 touched nets inside their own pins' box. It took 1 h
+  35 min in the eighth pass, but in the twelfth it was stopped after 14
+  router passes and 2 h 55 min with 389 markers left, each late pass
+  waiting on one worker's maze search (`runs/dm_dematcher/eco.rst`). The third round and
   the levelling that keeps the leaf's own master have not finished a run.
 * The dematcher's tree misses its budget: its register groups lie at 384 to
   403 ps from its pin at SS against 325 +- 20 ps. A third trial, with gate
