@@ -418,6 +418,11 @@ the stored coefficient rows, but a row that was being assembled when it
 asserted must be written again. During shift the tester holds both resets
 high.
 
+No request or broadcast may reach the ring node until both resets have been
+applied with both clocks running. Until then the two sides of the ring
+handshake can disagree, and the node can drop a request without a response,
+which stops a ring master that waits for it.
+
 Estimates
 ---------
 

@@ -84,14 +84,22 @@ opcode  message               handling at a node
 ======= ===================== ============================================
 
 A response has opcode 3, the status in [13:8], the request's tag and address,
-and the read data (zero for a write). Status 0 is done, 1 is refused (run or
-busy set, or a value out of range), 2 is core in reset (no access made) and 3
-is an unknown address. The node forwards every word that it does not take two
-ring_clk cycles after it arrives. It sends its response in place of the
-consumed request, and a broadcast write after performing it, as four
-consecutive words, so a broadcast comes back to the master only when every
-node has performed it. The outcome of a broadcast at each node (a refusal
-while run is 1, for example) is not reported.
+and the read data (zero for a write and for any status but 0). Status 0 is
+done, 1 is refused (run or busy set, or a value out of range), 2 is core in
+reset (no access made) and 3 is an unknown address. The node forwards every
+word that it does not take two ring_clk cycles after it arrives. It sends its
+response in place of the consumed request, and a broadcast write after
+performing it, as four consecutive words, so a broadcast comes back to the
+master only when every node has performed it. The outcome of a broadcast at
+each node (a refusal while run is 1, for example) is not reported. At the
+functional clock rates the first of those four words leaves on ring_out at
+most 7 ring_clk cycles after the message's last word arrived on ring_in.
+
+A request reaches the core at the third or fourth clk edge after the ring_clk
+edge that follows the one taking its last word from ring_in. If that is
+before the clk edge at which the core's reset ends (given in the
+specification under Clocks, resets and modes), the request gets status 2 and
+no access. If it is at that edge or later, the request is performed.
 
 The ring master keeps one message outstanding: it sends the next message
 only after the response to a request, or its broadcast write, has come back.
@@ -108,7 +116,7 @@ case                                      outcome
 k0 or k1 write while run or busy is 1     refused, status 1, value kept
 table access while run or busy is 1       refused, status 1
 k0 or k1 above 16                         refused, status 1
-request while the core is in reset        status 2, no access
+request that reaches the core in reset    status 2, no access
 ``rst_n`` asserted during an access       status 2 if the access had not
                                           started, else status 0 with its
                                           result (read data 0 for a table
@@ -116,7 +124,9 @@ request while the core is in reset        status 2, no access
                                           repeated
 ``ring_rst_n`` asserted during an access  no response; the core completes the
                                           handshake without a further access
-both resets together                      no access and no response
+both resets together                      no response and no access after the
+                                          resets (an access that the core had
+                                          started may have been made)
 first request after either reset ends     handled normally
 two requests in flight                    second one dropped (master's fault)
 ========================================= =====================================
@@ -137,31 +147,38 @@ address    name              type contents
 0x0003     CONFIG            RO   [2:0] LANE_PAIRS
 0x0008     TX_FRAMES         RC   frames started
 0x0009     TX_LATE           RC   frames started late
-0x000A     RX_FRAMES         RC   records delivered
+0x000A     RX_FRAMES         RC   frames that reached position 31, errored
+                                  ones and those with W = 0 included
 0x000B     RX_COMP_ERRORS    RC   frames with a wrong composition
 0x000C     RX_RANGE_ERRORS   RC   frames with an index out of range
 0x000D     RX_SOF_ERRORS     RC   sof errors
 0x8000 up  TABLE             RW   coefficient table window, below
 ========== ================= ==== =============================================
 
+After run clears, STATUS busy is 1 while a frame or record is still in
+progress. It clears at most 41 clk cycles after run does, and its value while
+run is 1 is not specified.
+
 RC counters are 16 bits, saturate at 0xFFFF, and clear on any write, which
 is always accepted. When a clearing write and an event fall in the same
 cycle, the counter reads 1 afterwards. Reset clears them. Writes to STATUS
 and CONFIG are ignored and answered with status 0. A COMPOSITION write with
-either field above 16 is refused as a whole. An unknown address is reported
-(status 3) before a refusal (status 1).
+either field above 16 is refused as a whole. A request that reaches the core
+in reset gets status 2, whatever its address. Otherwise an unknown address is
+reported (status 3) before a refusal (status 1).
 
 A table address is 1, copy [14:12], row [11:6], 0 [5], entry [4:0]. Copies 0
 to 3 are lanes XI, XQ, YI and YQ, 4 and 5 the dematcher's copies A and B, and
 7 writes all six at once (its reads are refused). Entries 0 to 16 are the
 row register's 30-bit fields, and a write of entry 31 stores the row register
-into the macros at the row. A read of entry 0 to 16 first loads the row from
-the macros into the row register, so a read in the middle of assembling a row
-discards it. Entries 17 to 30, address bit 5, copy 6 and a read of entry 31 are unknown
-addresses. Table access
-is refused while run or busy is 1. A core reset leaves the row registers'
-contents undefined (the stored rows are kept), so a row that was being
-assembled when ``rst_n`` asserted must be written again before it is stored.
+into the macros at the row and leaves the register unchanged. A read of entry
+0 to 16 first loads the row from the macros into the row register, so a read
+in the middle of assembling a row discards it. Entries 17 to 30, address bit
+5, copy 6 and a read of entry 31 are unknown addresses. Table access is
+refused while run or busy is 1. A core reset leaves the row registers'
+contents undefined (the stored rows are kept). So does setting run, because
+the frames then load their rows through them. A row that was being assembled
+when either happened must be written again before it is stored.
 
 Loading a table is therefore 17 entry writes and one entry-31 write per row,
 32 rows per copy, or once for all copies with copy 7.

@@ -80,7 +80,9 @@ ring_clk     ``ring_clk``  125 MHz, asynchronous   100 MHz
 ============ ============= ======================= ==================
 
 The sign-off modes are func and shift. Only the top has two clock domains,
-and every crossing sits in the ring node.
+and every crossing sits in the ring node. ring_clk may stop, without
+glitches, while no message is in flight at this node. The datapath and the
+registers need only clk.
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous active-low inputs.
 The top synchronizes each into its own domain with asynchronous assertion and
@@ -112,8 +114,11 @@ What each reset does:
 * ``rst_n`` alone clears the core domain: configuration (run = 0, k0 = k1 = 0),
   counters, the frame scheduler, unpacker, packer, every partition's control
   state and the core side of the ring handshake. Coefficient tables and the
-  index buffer keep their contents. A ring request that reaches the core while
-  it is in reset is completed with status 2 (core in reset) and no access.
+  index buffer keep their contents. A ring request reaches the core at the
+  clk edge at which the third stage of the request synchronizer takes its
+  toggle. One that reaches it before the clk edge at which the reset ends is
+  completed with status 2 (core in reset) and no access, and one that reaches
+  it at that edge or later is performed.
 * ``ring_rst_n`` alone clears the ring node: its message parser, the request
   toggle and any access in progress, whose response is never sent. The core
   side then completes the toggle handshake without an access.
@@ -132,6 +137,11 @@ A reset ends for the core at the third clk edge after ``rst_n`` rises (two
 synchronizer edges and the distribution register), and for the ring node at
 the third ring_clk edge after ``ring_rst_n`` rises. Every port accepts a
 transfer in the first cycle after its reset ends.
+
+No request or broadcast may reach the ring node until both resets have been
+applied with both clocks running. Until then the two sides of the ring
+handshake can disagree, and the node can drop a request without a response
+or pass a broadcast on without performing it.
 
 Every core access, table accesses included, completes within 20 clk cycles,
 well inside the minimum ring reset, so a ring reset can never end while the

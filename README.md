@@ -95,7 +95,7 @@ figure that rests on them is an estimate. The runs are in
 | mutants, all modules | 26 of 30 | top 29, lane 27, dematcher 26 of 30 (by its own bench, `--out build/signoff/dem_mut_own`) | `make bench`; `signoff run signoff/NAME.toml -j 2 --only lock,design,bench,coverage,mutants` |
 | mutants, control logic | 14 of 20 | top 15, lane 20, dematcher 17 of 20 | same |
 | four-state reset simulation | no control output unknown after reset | passes; fails on an RTL copy without the run reset | `make reset-xcheck reset-xcheck-bad` |
-| scan chains | one per partition, four at the top | lane 1,350 flops, dematcher 5,173 (regrouped), top chain 2 990 and chain 3 145 of its own | `flow/scripts/scan_insert.tcl`, `scan_chains.txt` beside each database |
+| scan chains | one per partition, four at the top | lane 1,350 flops, dematcher 5,173 (regrouped), top 903 of its own on chain 2 and 145 on chain 3 | `flow/scripts/scan_insert.tcl`, `scan_chains.txt` beside each database |
 | scan shift simulation | every chain, final netlist | lane (1,350 flops) passes on the ninth pass's final netlist, dematcher (5,173 flops) on the sixth pass's; top (four chains of 2,700, 2,700, 6,076 and 145 flops) passes on the tenth pass's netlists | `make scan-shift-NAME`, `make scan-shift-bad` |
 | lane setup slack after the tree (SS) | no worse than -50 ps | +72.0 ps | `make dm_lane-cts`, `runs/README.rst` |
 | lane hold slack after the tree (FF) | no worse than 0 | +8.4 ps (1,722 hold buffers, memories in the registers' window) | same |
@@ -180,6 +180,12 @@ These are open after the twelfth pass through the flow:
   session on this machine (about ten hours at the twelfth pass's
   figures), so it completes only where the build folder is kept between
   sessions.
+* Two statements of the specification's run control are looser in the RTL,
+  as a simulation of the top showed: `tx_pl_ready` can still be high in the
+  first cycle in which run reads 0 (a word taken then completes its record,
+  and its frame runs), and with W = 0 a frame can start in the cycle after
+  run falls, because the empty-record request is registered from run.
+  STATUS busy covers both, and clears at most 41 clk cycles after run.
 * The second round's search for nets over a memory judges a memory's whole
   outline, so it also names M4 wires over the register files that sign-off
   accepts (`u_table/net6741` in the sixth pass's router database).
@@ -268,10 +274,6 @@ differs.
   the top holds the table bus stable then. Only the partition bench, where
   the bus moves, catches it.
 
-The interface does not say what a row register holds after `rst_n`. In the
-RTL a core reset loads every field with the last value on the table bus, so
-a row must be written again after a core reset before it is stored.
-
 ## RTL freeze
 
 The RTL was frozen at commit cbd9dfc. Two changes followed in the fourth
@@ -297,8 +299,7 @@ The outline is unchanged, for the limits:
 The project needs the `signoff` command installed on this machine, which is
 its sign-off, together with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog and Python 3. Only `SIGNOFF PASS` from
-`signoff` counts as signed off. Known misses are listed in `signoff/pending`
-and `tb/pending`.
+`signoff` counts as signed off. Known misses are listed in `signoff/pending`.
 
 ## Building and testing
 
