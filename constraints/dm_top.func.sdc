@@ -18,9 +18,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {
   # The flow leaves scan_en and test_mode free so that shift paths get hold
-  # repair too. Both are static and reach both clock domains and the ring
-  # outputs, so they get one ring_clk period instead of a budget.
-  set_max_delay -ignore_clock_latency 8000 -from [get_ports {scan_en test_mode}]
+  # repair too. Both reach both clock domains and the ring outputs, so the
+  # flow bounds them by what the shift budget leaves inside (the 10-ns shift
+  # period less 40% outside), and sign-off's shift mode times them against
+  # that budget.
+  set_max_delay -ignore_clock_latency 6000 -from [get_ports {scan_en test_mode}]
   # static controls, no hold check
   set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
@@ -87,10 +89,13 @@ set_max_delay -ignore_clock_latency 8000 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # clock-domain crossings in the ring node
-# The ring side flips its request toggle with address, data and operation
-# already held stable. The core sees the toggle through three flops and takes
-# the held bus only after that, so toggle and bus need only arrive within one
-# clk period.
+# The ring side loads the low half of the write data on the ring_clk edge
+# that flips its request toggle, and the operation, address and high half
+# before it, and holds them all until the response has gone out. The core
+# takes the bus on the clk edge after the toggle leaves its third flop, so
+# with toggle and bus both bounded to one clk period the bus has settled at
+# least two clk periods before it is taken. The bus bound must stay within
+# that margin.
 set_max_delay -ignore_clock_latency 1015 \
   -from [get_cells {u_ring_node/request*}] \
   -to [get_cells {u_ring_core/u_request_sync/meta* u_ring_core/access_write* u_ring_core/access_address* u_ring_core/access_wdata*}]

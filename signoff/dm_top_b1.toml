@@ -97,7 +97,7 @@ reason = "core acknowledge toggle"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node/request_write*", "u_ring_node/request_address*", "u_ring_node/request_wdata*"]
-reason = "request operation, address and data, held stable from before the request toggle flips until the acknowledge returns"
+reason = "request operation, address and data: the low data half is loaded on the ring_clk edge that flips the request toggle and the rest before it, and all of it is held until the response has gone out; the core takes the bus on the clk edge after the toggle leaves its third flop, and the SDC bounds toggle and bus to one clk period, so the bus has settled at least two clk periods before it is taken"
 
 [[crossing]]
 scheme = "qualified"
