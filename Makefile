@@ -53,12 +53,18 @@ LEVEL_DEFS = dm_lane=build/dm_lane/results/asap7/dm_lane/base/6_final.def \
 vt-check:
 	python3 scripts/check_vt.py --lef $(TOP_CHECK_LEFS) $(addprefix --level ,$(LEVEL_DEFS))
 
-# The same check on a lane whose cells are all SLVT must fail.
+# The check must fail on a lane whose cells are all SLVT, and on one whose
+# smallest cells are SLVT, over the limit by count and under it by area.
+VT_BAD_LANE = build/dm_lane/results/asap7/dm_lane/base/6_final.def
+
 vt-check-bad:
 	mkdir -p build/checks_vt
-	sed -E 's/(_ASAP7_75t_)(L|R) /\1SL /' build/dm_lane/results/asap7/dm_lane/base/6_final.def \
-	  > build/checks_vt/dm_lane_all_slvt.def
-	if python3 scripts/check_vt.py --lef $(TOP_CHECK_LEFS) \
-	  --level dm_lane_all_slvt=build/checks_vt/dm_lane_all_slvt.def; then \
-	  echo "SLVT check passed an all-SLVT lane"; exit 1; fi
-	@echo "SLVT check rejects an all-SLVT lane"
+	sed -E 's/(_ASAP7_75t_)(L|R) /\1SL /' $(VT_BAD_LANE) > build/checks_vt/dm_lane_all_slvt.def
+	python3 scripts/vt_bad_case.py --lef $(TOP_CHECK_LEFS) --def $(VT_BAD_LANE) \
+	  --out build/checks_vt/dm_lane_small_slvt.def
+	for case in all_slvt small_slvt; do \
+	  if python3 scripts/check_vt.py --lef $(TOP_CHECK_LEFS) \
+	    --level dm_lane_$$case=build/checks_vt/dm_lane_$$case.def; then \
+	    echo "SLVT check passed the $$case lane"; exit 1; fi; \
+	done
+	@echo "SLVT check rejects both bad lanes"
