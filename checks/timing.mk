@@ -141,6 +141,9 @@ flat-timing-bad:
 	  $(TIMING_LANE_SPEF) > $(TIMING_BAD)/lane_half_nets.spef
 	@$(call timing_expect_failure,flat-timing,TIMING_LANE_SPEF=$(TIMING_BAD)/lane_half_nets.spef \
 	  FLAT_TIMING_OUT=$(TIMING_BAD)/flat_half_nets,lack parasitics,lane_spef_half_nets)
+	@$(call timing_expect_failure,flat-timing,FLAT_TIMING_RUNS=shift.SS \
+	  TIMING_SDC_shift="$(TIMING_SDC_shift) checks/timing/bad/scan_controls_held.sdc" \
+	  FLAT_TIMING_OUT=$(TIMING_BAD)/flat_scan_held,scan_en_setup has no timed path,scan_controls_held)
 
 clock-skew-bad:
 	mkdir -p $(TIMING_BAD)

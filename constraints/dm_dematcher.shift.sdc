@@ -16,15 +16,16 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
 
-# Shift mode is defined by scan_en held high.
-set_case_analysis 1 [get_ports scan_en]
-
 # boundary electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # interface budgets
 # Every port with a delay gets 40% of the shift period on the outside.
+# scan_en is one of them and is left free, not held high, so that its
+# paths to every SE pin and clock-gate test enable are timed against that
+# budget. The functional paths that this opens are timed at the shift
+# period too.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set port_share [expr {0.40 * 10000}]

@@ -14,13 +14,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Shift holds scan_en high and test_mode high, which bypasses the reset
-# synchronizers so that the tester drives both resets directly.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
-# The tester holds both resets high through shift. With test_mode high they
-# reach only the bypassed synchronizers, the reset registers' functional D
-# inputs and the gates on the handshake outputs, and no chain passes
-# through any of them.
+# scan and test controls
+# The tester holds scan_en and test_mode high through shift. Both are left
+# free here and get the shift budget below, so that their paths to the SE
+# pins, the clock gates' test enables and the reset bypass are timed.
+# The tester holds both resets high through shift too. They reach only the
+# reset synchronizers, the reset registers' functional D inputs and the
+# gates on the handshake outputs, and no chain passes through any of them.
 set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # boundary electrical
@@ -48,6 +48,13 @@ set_input_delay {*}$ring_outside -max $shift_budget $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max $shift_budget $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# scan_en and test_mode reach the registers of both clocks
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$clk_outside -max $shift_budget $test_inputs
+set_input_delay {*}$clk_outside -min 0 $test_inputs
+set_input_delay {*}$ring_outside -max $shift_budget -add_delay $test_inputs
+set_input_delay {*}$ring_outside -min 0 -add_delay $test_inputs
 
 # clock-domain crossings in the ring node
 # The same toggle handshake and held buses as in the functional mode, with

@@ -195,6 +195,12 @@ shift mode every port with a delay gets 40% of the 10 ns shift period.
      - south
      - maximum delay of one period of its clock, no hold check
      - same
+   * - ``scan_en``, ``test_mode``
+     - south
+     - held at 0 in func; in shift 4 ns (40% of the shift period) against
+       both clocks, timed to every scan enable, clock-gate test enable and
+       reset bypass
+     - same
 
 The sign-off runs give the worst slack over all endpoints, which include
 every port path, but no slack per interface. Per-bus figures exist for the

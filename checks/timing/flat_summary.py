@@ -52,6 +52,7 @@ def main():
     rows = [[title for title, _ in COLUMNS]]
     problems = []
     found = []
+    ports = []
     for run in args.runs:
         mode, corner = run.split(".")
         figures = read_figures(args.out / run)
@@ -67,6 +68,17 @@ def main():
                 problems.append(f"{run}: {failing} {check} endpoints fail, worst {figures[f'{check}_wns_ps']} ps")
         if int(figures["unclocked"]):
             problems.append(f"{run}: {figures['unclocked']} register clock pins see no clock")
+        for key, value in sorted(figures.items()):
+            if not key.startswith("port_"):
+                continue
+            port_check = key.removeprefix("port_").removesuffix("_ps")
+            ports.append(f"{run} {port_check}: {value} ps" if value != "untimed" else f"{run} {port_check}: untimed")
+            if value == "untimed":
+                problems.append(f"{run}: {port_check} has no timed path")
+            elif float(value) < 0:
+                problems.append(f"{run}: {port_check} misses by {value} ps")
+        if mode == "shift" and not any(key.startswith("port_") for key in figures):
+            problems.append(f"{run}: no slack of scan_en and test_mode")
 
     references = sorted({f"{key.removeprefix('reference_')} at {value}"
                          for figures in found for key, value in figures.items() if key.startswith("reference_")})
@@ -80,6 +92,8 @@ def main():
         "",
         *([f"Port budgets count from the top's registers nearest the mean arrival: {', '.join(references)}.", ""]
           if references else []),
+        *(["Slack of the scan and test controls against the shift budget:", "", *[f"- {line}" for line in ports], ""]
+          if ports else []),
         *problems,
         f"flat timing: {verdict}",
     ]

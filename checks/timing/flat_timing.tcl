@@ -39,6 +39,24 @@ foreach {check side} {setup max hold min} {
   puts $figures "${check}_failing [sta::endpoint_violation_count $side]"
 }
 puts $figures "unclocked [llength $unclocked]"
+
+# scan and test controls
+# Shift times them against their budget. Their own slack is written apart,
+# since the functional paths that this mode also times can hide it, and a
+# port with no timed path at all is written as untimed.
+if {$::env(SIGNOFF_MODE) eq "shift"} {
+  foreach port {scan_en test_mode} {
+    foreach {check side} {setup max hold min} {
+      set ends [find_timing_paths -from [get_ports $port] -path_delay $side \
+        -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $ends] == 0} {
+        puts $figures "port_${port}_${check}_ps untimed"
+      } else {
+        puts $figures "port_${port}_${check}_ps [ps [[lindex $ends 0] slack]]"
+      }
+    }
+  }
+}
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $key ,] clock pin_name
   puts $figures "reference_$clock $pin_name"
@@ -51,4 +69,8 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/hold_paths.rpt
 report_check_types -min_pulse_width -violators -digits 1 > $out/pulse_width.rpt
+if {$::env(SIGNOFF_MODE) eq "shift"} {
+  report_checks -from [get_ports {scan_en test_mode}] -path_delay min_max -group_path_count 4 \
+    -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/test_port_paths.rpt
+}
 puts "flat timing of $::env(SIGNOFF_MODE) at $::env(SIGNOFF_CORNER) written to $out"

@@ -14,6 +14,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
+# scan_en's setup is timed by sign-off's shift mode against the shift
+# budget, not here (partition_post_cts.tcl)
 set_false_path -setup -from [get_ports scan_en]
 
 # parasitics of the routed wires, the same in both corners

@@ -6,6 +6,8 @@ load_design $eco_out.odb 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
+# scan_en's setup is timed by sign-off's shift mode against the shift
+# budget, not here (partition_post_cts.tcl)
 set_false_path -setup -from [get_ports scan_en]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/$eco_out.spef

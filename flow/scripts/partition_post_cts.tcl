@@ -5,10 +5,11 @@ set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
 
-# The flow times scan_en in the functional clock only so that shift paths
-# get hold repair. Its setup is sign-off's business: the functional mode
-# holds it at 0 and the shift mode times it at 10 ns, so setup repair here
-# leaves it alone.
+# The flow leaves scan_en free so that shift paths get hold repair. Its
+# setup budget is not this SDC's half period of the functional clock but
+# the shift mode's: sign-off's shift SDC leaves scan_en free and gives it
+# 40% of the 10-ns shift period outside, like every other port, and its
+# functional mode holds it at 0. So setup repair here leaves it alone.
 set_false_path -setup -from [get_ports scan_en]
 
 # chains along the tree's leaves
