@@ -4,14 +4,16 @@ PARTITIONS := dm_lane dm_dematcher
 FLOW_HOME ?= /opt/orfs/flow
 PARTITION_THREADS ?= 4
 # partitions whose final stage starts from the repair on the routed database
-# The dematcher's two rounds route their touched nets without a global
-# route of the whole netlist: the first inside each touched net's box, the
-# second in the global router's corridors clear of the memories, with every
-# guide cut to the router's tile (runs/dm_dematcher/eco.rst).
-PARTITION_ECO ?= dm_lane dm_dematcher
+# The dematcher's final stage takes its router's own database. Its repair
+# rounds below stay in the tree, outside the build, and run with
+# PARTITION_ECO="dm_lane dm_dematcher": their first round did not finish in
+# a working session on a database rebuilt from synthesis (it routed for
+# 2 h 55 min on 12 threads and stopped with 389 markers left).
+PARTITION_ECO ?= dm_lane
 
 # Settings of the repair on the routed database, by partition
-# (ECO_ROUTE_MODE in flow/scripts/eco_round.tcl). The dematcher's touched
+# (ECO_ROUTE_MODE in flow/scripts/eco_round.tcl), for the dematcher when
+# PARTITION_ECO names it. The dematcher's touched
 # nets are routed inside their own pins' box, with only new and resized
 # cells moved, and its setup repair keeps 10 ps for the new wires. Its
 # second round levels the clock groups to 30 ps round the flops' mean, not
