@@ -216,7 +216,9 @@ amplitude buses under B1's budgets, on the base and on B1
      - run
    * - base
      - Setup +44.2 ps (func SS) and hold +7.1 ps (FF) over all endpoints
-       in both modes, so every budget above was met.
+       in both modes, so every budget above was met but those of
+       ``scan_en`` and ``test_mode``, which that run's shift SDC held at 1
+       and did not time.
      - tenth-pass sign-off of the top (``signoff run signoff/dm_top.toml
        -j 6 --record``, ``runs/dm_top/tenth_pass.txt``)
    * - base, under B1's amplitude budgets
@@ -229,17 +231,25 @@ amplitude buses under B1's budgets, on the base and on B1
      - ``make b1 b1-ports`` and ``signoff run signoff/dm_top_b1.toml -j 5
        --record`` on the tenth pass's top
        (``runs/dm_top_b1/tenth_pass.rst``)
+   * - ``scan_en`` in shift, inside the partitions
+     - lane setup +5,426.0 ps (SS), hold +35.6 ps (FF); dematcher setup
+       +5,278.9 ps, hold +19.6 ps. The paths through the top to both
+       pins have not been timed against the budget: no top was built with
+       the new shift SDC.
+     - a scratch OpenSTA session on each partition's thirteenth-pass
+       sign-off run (its layout, parasitics and shift SDC), reporting from
+       ``scan_en`` (``runs/sign_off_checks.rst``)
 
 Inside the block each lane's ports have half of the clk period on each side,
 and the dematcher's RX sample inputs a quarter and its other ports a half.
 The lane met them in its sign-off run (setup +14.8 ps and hold +4.2 ps over
-all endpoints, twelfth pass, ``runs/dm_lane/twelfth_pass.txt``). The
-dematcher's sign-off run misses setup by 126.4 ps on 10 endpoints inside it
+all endpoints, thirteenth pass, ``runs/dm_lane/thirteenth_pass.txt``). The
+dematcher's sign-off run misses setup by 97.2 ps on 48 endpoints inside it
 (the worst from a table entry control into ``u_table/tbl_rdata``) and hold
-by 1.2 ps at FF on one, inside ``u_drain`` (eleventh pass,
-``runs/dm_dematcher/eleventh_pass_signoff.txt``). The sixth pass's run
-found every miss inside the partition, so its port budgets were met, and
-the eleventh pass's ports were not read out one by one.
+by 9.3 ps at FF on 13, from ``u_rows_a/fetch_read`` to engine scan inputs
+(thirteenth pass, ``runs/dm_dematcher/thirteenth_pass.txt``). Every miss
+has both ends on registers inside the partition, so its port budgets were
+met.
 
 Clocks
 ------

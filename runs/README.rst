@@ -115,6 +115,8 @@ dm_lane      rebuilt from synthesis, empty folder   routed       +14.8     0    
 dm_dematcher rebuilt from synthesis, empty folder   global route -74.2     -         -           24       -       as in the sixth pass
 dm_dematcher same                                   routed       -97.2     -1377.3   -11.4       -        0       15 passes, 23,342 at pass 0; 1 h 35 min
 dm_dematcher same, first repair round               ECO route    -         -         -           -        389     14 passes, 2 h 55 min; stopped
+dm_lane      thirteenth pass, scan_en in shift      routed       +14.8     0         +4.2        -        0       4 h 6 min to views; sign-off PASS
+dm_dematcher thirteenth pass, router's database     routed       -97.2     -1377.3   -9.3 (FF)   -        0       15 passes, 3 h 22 min; final; sign-off OPEN
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against

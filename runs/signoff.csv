@@ -1,16 +1,16 @@
 name,figure,value
-dm_dematcher,cell_area_um2,6477.75
+dm_dematcher,cell_area_um2,6459.71
 dm_dematcher,core_area_um2,25574.3
 dm_dematcher,die_area_um2,26589.7
 dm_dematcher,excepted_endpoints,0
-dm_dematcher,exceptions,2
-dm_dematcher,hold_slack_ns,-0.001167
+dm_dematcher,exceptions,1
+dm_dematcher,hold_slack_ns,-0.009266
 dm_dematcher,period_ns,1.015
-dm_dematcher,power_mw,41.2287
-dm_dematcher,setup_slack_ns,-0.126425
+dm_dematcher,power_mw,41.1925
+dm_dematcher,setup_slack_ns,-0.097225
 dm_dematcher,synth_cells,42892
-dm_dematcher,timed_endpoints,23536
-dm_dematcher,wire_length_um,688086
+dm_dematcher,timed_endpoints,28827
+dm_dematcher,wire_length_um,692605
 dm_lane,bench_cycles,69778
 dm_lane,bench_rx_amplitudes_per_clock,12
 dm_lane,bench_rx_latency_clocks,9
@@ -22,13 +22,13 @@ dm_lane,cell_area_um2,2433.2
 dm_lane,core_area_um2,12453.2
 dm_lane,die_area_um2,12949.8
 dm_lane,excepted_endpoints,0
-dm_lane,exceptions,2
+dm_lane,exceptions,1
 dm_lane,hold_slack_ns,0.004208
 dm_lane,period_ns,1.015
 dm_lane,power_mw,18.0306
 dm_lane,setup_slack_ns,0.014763
 dm_lane,synth_cells,17860
-dm_lane,timed_endpoints,6718
+dm_lane,timed_endpoints,8090
 dm_lane,wire_length_um,227473
 dm_top,bench_cycles,69778
 dm_top,bench_rx_amplitudes_per_clock,12

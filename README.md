@@ -15,40 +15,53 @@ what is seen at its ports and registers in `doc/interface.rst`.
 
 | level | verdict | open classes | record |
 |---|---|---|---|
-| dm_lane | `SIGNOFF PASS` | none | twelfth pass, rebuilt from synthesis, `runs/dm_lane/twelfth_pass.txt` |
-| dm_dematcher | `SIGNOFF OPEN` | slack, clocks, electrical | eleventh pass, `runs/dm_dematcher/eleventh_pass_signoff.txt` |
-| dm_top | `SIGNOFF OPEN` | ir (tool row), levels | tenth pass, `runs/dm_top/tenth_pass.txt` |
-| dm_top_b1 | `SIGNOFF OPEN` | ir (tool row), levels | tenth pass, `runs/dm_top_b1/tenth_pass.rst` |
+| dm_lane | `SIGNOFF PASS` | none | thirteenth pass, rebuilt from synthesis, `runs/dm_lane/thirteenth_pass.txt` |
+| dm_dematcher | `SIGNOFF OPEN` | slack, clocks, electrical | thirteenth pass, rebuilt from synthesis, router's database, `runs/dm_dematcher/thirteenth_pass.txt` |
+| dm_top | `SIGNOFF OPEN` | ir (tool row), levels | tenth pass, before the checks below were made strict, `runs/dm_top/tenth_pass.txt` |
+| dm_top_b1 | `SIGNOFF OPEN` | ir (tool row), levels | tenth pass, before the checks below were made strict, `runs/dm_top_b1/tenth_pass.rst` |
 
-The lane is signed off. In the twelfth pass it was rebuilt from synthesis
-in an empty build folder on a new machine (`make dm_lane-final
-dm_lane-abstract`), and its sign-off run gave `SIGNOFF PASS` again with the
-same figures (setup +14.8 ps, hold +4.2 ps at FF, clock skew 38.1 ps).
+In the thirteenth pass four checks were made as strict as their targets
+(`runs/sign_off_checks.rst`): each row of `signoff/pending` names one item,
+so any other failing item fails the run; the shift mode times `scan_en`
+and `test_mode` against their 40% budget instead of holding them by case
+analysis; the SLVT check counts cells; and the crossing reason of the ring
+request bus states what the RTL does. The keyed rows and the SLVT count
+fail on a bad input there; the flat-timing case for the two pins needs the
+routed top and has not run. The lane and the dematcher were rebuilt from
+synthesis in an empty build folder and run through sign-off with the new
+checks. The top and B1 were
+not rebuilt in the pass, so their last runs are the tenth pass's, made with
+the old checks; their sign-off with the new ones, B1's power and levels
+checks on judged lane views, the flat timing of the two pins and the top's
+SLVT count are open.
 
-The dematcher routes clean and repairs its misses on the routed database in
-rounds, each on the extracted wires of the round before
-(`runs/dm_dematcher/eco.rst`). After the eleventh pass's two rounds its
-sign-off run passes 25 checks, DRC, LVS and IR among them, but misses
-three classes: setup -126.4 ps on 10 endpoints and hold -1.2 ps on one,
-46 pins over the slew limit at SS, and 94.2 ps of clock slew at TT on one group of
-18 registers. Each of those comes from an edit of the second round that its
-estimate judged wrongly. The levelling put a BUFx4f in front of a group that
-a BUFx16f drove, and a buffer on a 117 um table net was upsized without its
-driver. The levelling now takes the leaf's own master, and a third round
-repairs the second round's nets on their extracted wires.
+The lane is signed off, with the same figures as in the ninth to twelfth
+passes (setup +14.8 ps, hold +4.2 ps at FF, clock skew 38.1 ps). Its shift
+mode now times 8,090 endpoints (6,718 before), `scan_en` among them.
 
-In the twelfth pass the dematcher was rebuilt from synthesis in an empty
-build folder by the committed flow. Its route again ended with no marker in
-15 passes, and its extracted wires read the sixth pass's figures exactly
-(setup -97.2 ps, hold -11.4 ps). Its first repair round was stopped after
-14 router passes and 2 h 55 min with 389 markers left, its late passes
-waiting on one worker, so the second and third rounds have no figure
-yet.
+The dematcher routes clean. Its final database is its router's own
+(`PARTITION_ECO` leaves it out), and its sign-off run gives the sixth
+pass's figures again: setup -97.2 ps on 48 endpoints at func SS, hold
+-9.3 ps on 13 at FF (three of them on the RX sample inputs `amp_data`),
+83 pins over the slew limit at SS and 71.3 ps of clock slew at TT on 18
+pins, each a row of `signoff/pending`; DRC, LVS, IR and the other classes
+pass. Its shift mode now times 16,948 endpoints, `scan_en` among them. Its
+repair rounds on the routed database stay in the tree outside the build:
+they were the default up to commit aa6e4bb and run with
+`PARTITION_ECO="dm_lane dm_dematcher"`. The eleventh pass's two rounds left
+setup -126.4 ps, 46 slew pins and 94.2 ps of clock slew
+(`runs/dm_dematcher/eleventh_pass_signoff.txt`), and in the twelfth pass
+the first round on a database rebuilt from synthesis was stopped after
+14 router passes and 2 h 55 min with 389 markers left
+(`runs/dm_dematcher/eco.rst`).
 
 The top passes every class but two in its tenth-pass run (setup +44.2 ps and
 hold +7.1 ps in both modes). Its IR check draws the dematcher's whole current
 at one column at the dematcher's centre, which is a tool row
 (`runs/dm_top/ir_cause.rst`), and its levels check waits for the dematcher.
+In that run the levels check also failed its `dm_lane` item and the power
+check counted every lane at zero (44.4 mW against 116.5 mW), which the
+row then keyed by check absorbed; B1's tenth-pass run has the same fault.
 The eleventh pass rebuilt the top on that pass's dematcher views for the flat
 figures, but its sign-off record was lost with its machine. On those final
 netlists flat timing misses only on the dematcher's own paths (setup
@@ -69,13 +82,14 @@ scan and resets.
 
 No `make signoff` run from a clean checkout has completed, so release 1.0 is
 not made. One such run takes longer than a working session on this machine.
-In the twelfth pass's rebuild the lane took 2 h 9 min on 4 threads. The
-dematcher took 35 minutes to global route and 1 h 35 min of detailed
-routing on 11 threads, and its first repair round alone routed for 2 h
-55 min on 12 without finishing, with two more rounds, the top (1 to 2 hours), B1 and the
-sign-off runs still to follow. The build folder keeps every stage, and a
-stage is redone only when the content of its inputs changes, so a run that
-is cut off resumes from its last finished stage where the folder is kept.
+In the thirteenth pass's rebuild, with both partitions side by side, the
+lane took 4 h 6 min on 4 threads to its views, and the dematcher 54 min to
+global route, 3 h 22 min of detailed routing (15 passes) on 11 threads
+and 4 h 32 min to its views, with the top (1 to 2 hours in the tenth
+pass), B1 and the sign-off runs still to follow. The build folder keeps
+every stage, and a stage is redone only when the content of its inputs
+changes, so a run that is cut off resumes from its last finished stage
+where the folder is kept.
 
 Timing figures are at SS (setup) and FF (hold) with the 5% derates and
 30 / 8 ps of uncertainty, and the memories have typical-only views, so every
@@ -99,10 +113,11 @@ figure that rests on them is an estimate. The runs are in
 | scan shift simulation | every chain, final netlist | lane (1,350 flops) passes on the ninth pass's final netlist, dematcher (5,173 flops) on the sixth pass's; top (four chains of 2,700, 2,700, 6,076 and 145 flops) passes on the tenth pass's netlists | `make scan-shift-NAME`, `make scan-shift-bad` |
 | lane setup slack after the tree (SS) | no worse than -50 ps | +72.0 ps | `make dm_lane-cts`, `runs/README.rst` |
 | lane hold slack after the tree (FF) | no worse than 0 | +8.4 ps (1,722 hold buffers, memories in the registers' window) | same |
-| lane slack, routed (sign-off) | 0 | setup +14.8 ps, hold +4.2 ps at FF; clock slew 41.7 ps at TT against 60; clock skew 38.1 ps (81.3 ps before the levelling on routed wires); `SIGNOFF PASS`, and the release run passes too | rebuilt from synthesis in an empty build folder, `make dm_lane-final dm_lane-abstract` and `signoff run signoff/dm_lane.toml -j 4 --record`, twelfth pass, `runs/dm_lane/twelfth_pass.txt`; the same figures in the ninth and tenth passes, with the release run (`signoff run signoff/dm_lane.toml --release -j 3`) in the ninth, `runs/dm_lane/signoff.txt`, `runs/dm_lane/clock_level.rst` |
-| dematcher slack, routed (sign-off) | 0 | setup -126.4 ps (10 endpoints, func SS), hold -1.2 ps at FF (1 endpoint); clock slew 94.2 ps at TT on 18 pins; 46 pins over the slew limit at SS; after both repair rounds on the routed database | `make dm_dematcher-final dm_dematcher-abstract` (two rounds, since made three), `signoff run signoff/dm_dematcher.toml -j 8 --record`, eleventh pass, `runs/dm_dematcher/eleventh_pass_signoff.txt`, `runs/dm_dematcher/eco.rst` |
+| lane slack, routed (sign-off) | 0 | setup +14.8 ps, hold +4.2 ps at FF; clock slew 41.7 ps at TT against 60; clock skew 38.1 ps (81.3 ps before the levelling on routed wires); `SIGNOFF PASS`; the release run passed in the ninth pass | rebuilt from synthesis in an empty build folder, `make dm_lane-final dm_lane-abstract` and `signoff run signoff/dm_lane.toml -j 4 --record`, thirteenth pass, `runs/dm_lane/thirteenth_pass.txt`; the same figures in the ninth to twelfth passes, with the release run (`signoff run signoff/dm_lane.toml --release -j 3`) in the ninth, `runs/dm_lane/signoff.txt`, `runs/dm_lane/clock_level.rst` |
+| dematcher slack, routed (sign-off) | 0 | setup -97.2 ps (48 endpoints, func SS), hold -9.3 ps at FF (13 endpoints, three on the RX sample inputs); clock slew 71.3 ps at TT on 18 pins; 83 pins over the slew limit at SS; the router's database, without repair on its routed wires | rebuilt from synthesis in an empty build folder, `make dm_dematcher-final dm_dematcher-abstract` (router's database), `signoff run signoff/dm_dematcher.toml -j 8 --record`, thirteenth pass, `runs/dm_dematcher/thirteenth_pass.txt` |
 | dematcher setup / hold after the tree | as above | -29.9 ps (one endpoint) / +1.4 ps (2,190 hold buffers), regrouped | `make dm_dematcher-cts`, `runs/dm_dematcher/regroup.rst` |
 | top slack, routed (sign-off) | 0 | setup +44.2 ps, hold +7.1 ps, both modes; clock slew, DRC and LVS pass; open on IR (tool row) and levels | rebuilt from synthesis, `make top-final THREADS=3`, `signoff run signoff/dm_top.toml -j 6 --record`, tenth pass, `runs/dm_top/tenth_pass.txt` |
+| scan_en and test_mode in shift | 40% of the 10 ns shift period outside | lane: scan_en setup +5,426.0 ps at SS, hold +35.6 ps at FF; dematcher: scan_en setup +5,278.9 ps at SS, hold +19.6 ps at FF; top and flat figures not run (no routed top in the thirteenth pass) | scratch OpenSTA session on each sign-off run's own layout, parasitics and shift SDC, thirteenth pass, `runs/sign_off_checks.rst` |
 | flat clock insertion | at most 595 ps | 530.2 ps at SS (all clk sinks), 346.5 ps at FF (third pass 719.6 ps) | `make clock-skew TIMING_SESSIONS=3`, eleventh pass, `runs/flat_timing/eleventh_run` |
 | top's own registers | within 40 ps | 27.9 ps at SS, 17.8 ps at FF; flat skew over all clk sinks 96.3 ps at SS (109.2 ps in the tenth pass), 64.4 ps at FF against 100 | same |
 | flat timing | setup and hold met in func and shift at SS and FF | setup -126.4 ps at func SS (8 endpoints), hold -1.2 ps at FF (1 endpoint, both modes), all inside the dematcher | `make flat-timing`, eleventh pass, `runs/flat_timing/eleventh_run` |
@@ -112,16 +127,18 @@ figure that rests on them is an estimate. The runs are in
 | outline | 2:1 | 429.84 x 214.92 um, 2.000 | `make top-floorplan-check` |
 | partition utilization | 46% | lane 46.8% (routed, sign-off); dematcher 51.7% (routed, sign-off; 47% placed, with the 1,020 added row flops) | sign-off placement; `make top-floorplan-check` |
 | channels | at most 12 um | 11.664, 11.232, 10.8 um | `make top-floorplan-check` |
-| SLVT share | at most 35% | lane 23.7%, dematcher 23.5%, top 0.0% (routed, tenth pass) | `make vt-check` |
+| SLVT share | at most 35% of cells | lane 26.3% of cells (23.7% of area), dematcher 29.5% (23.5%), routed, thirteenth pass; top 0.0% of area in the tenth pass, not counted by cells since | `make vt-check` with `LEVEL_DEFS` naming the two partitions, `runs/sign_off_checks.rst` |
 | cells (first synthesis) | about 114,000 | 115,290 at LANE_PAIRS = 3 | `runs/cell_counts.rst` |
 | B1 amplitude ports (SS setup, FF hold) | RX input delay 528 ps, TX output delay 508 ps | RX +101.4 / +48.1 ps, TX +177.4 / +74.9 ps (base under the B1 budgets: RX +187.4 / +7.0 ps, TX +177.9 / +76.3 ps) | `make b1 b1-ports b1-check b1-check-bad THREADS=3`, tenth pass, `runs/dm_top_b1/tenth_pass.rst` |
 | B1 changed instances | top 4%, each partition 1% | top 27 of 8,776 (0.31%), lanes and dematcher 0 | `make b1-check`, same |
 | B1 sign-off | SIGNOFF PASS | setup +44.2 ps, hold +8.4 ps; frozen, crossings, clocks, DRC and LVS pass (28 checks); open on IR (tool row) and levels | `signoff run signoff/dm_top_b1.toml -j 5 --record`, tenth pass, `runs/dm_top_b1/tenth_pass.rst` |
 
-Each failing check is a row in `signoff/pending`. The dematcher's
-sign-off runs are kept in `runs/dm_dematcher` (the eleventh pass's in
-`eleventh_pass_signoff.txt`, the sixth pass's router database in
-`signoff.txt`), the tenth pass's runs of the top and of B1 in
+Each failing item of a sign-off check is a row of its own in
+`signoff/pending`, keyed by level, check and item, and the project's own
+misses have rows of their own there too. The dematcher's sign-off runs
+are kept in `runs/dm_dematcher` (the thirteenth pass's in
+`thirteenth_pass.txt`, the eleventh pass's, after two repair rounds, in
+`eleventh_pass_signoff.txt`), the tenth pass's runs of the top and of B1 in
 `runs/dm_top/tenth_pass.txt` and `runs/dm_top_b1/tenth_pass.rst`, and the
 flat timing and flat clock figures in `runs/flat_timing`. The figures come
 from the stage targets named in the table, on one build each pass, since
@@ -129,10 +146,13 @@ no `make signoff` run has completed.
 
 ## Known weaknesses
 
-These are open after the twelfth pass through the flow:
+These are open after the thirteenth pass through the flow:
 
-* The dematcher's repair rounds on the routed database are slow and leave
-  misses that each round's estimate judged wrongly. The eleventh pass's two
+* The dematcher's final database is its router's own, which misses setup
+  by 97.2 ps, hold by 9.3 ps (three RX sample input paths among the 13
+  endpoints), the slew limit on 83 pins and the clock slew limit on 18.
+  Its repair rounds on the routed database, outside the build, are slow
+  and leave misses that each round's estimate judged wrongly. The eleventh pass's two
   rounds routed clean (the second in 9 router passes, with every guide cut
   into pieces of seven gcells so that the router's guide-tile passes no
   longer merge a whole corner into one worker) and left setup -126.4 ps,
@@ -159,7 +179,7 @@ These are open after the twelfth pass through the flow:
   drop at the dematcher falls in 2.7 um of its own pin (2.02% VDD and
   1.92% VSS, seventh pass, and the same with signoff 1.6d in the eighth
   and tenth). The installed command is still 1.6d, and no top database
-  was built in the twelfth pass to try it again. The row is a tool row,
+  was routed in the twelfth or thirteenth pass to try it again. The row is a tool row,
   and the dematcher's own IR check and the top's on its own cells stand in
   for it.
 * The second round's clock slew repair runs after its levelling, so a leaf
@@ -172,10 +192,14 @@ These are open after the twelfth pass through the flow:
   which sign-off's modes hold off. A session with those arcs on read
   +56.3 ps on a scratch rebuild with the same settings
   (`runs/dm_top/resistance_aware.rst`).
-* The top and B1 were last signed off on the sixth pass's dematcher. The
-  eleventh pass's top, built on that pass's dematcher, gave the flat
-  figures but its sign-off record was lost with its machine, and B1 has not
-  run on a closed base.
+* The top and B1 were last signed off in the tenth pass, on the sixth
+  pass's dematcher and with the old checks: their rows then waived whole
+  checks, and their shift mode held `scan_en` and `test_mode` by case
+  analysis. They have not run with the item-keyed rows and the new shift
+  SDC, B1's power and levels checks have not run again on judged lane
+  views, and the top's SLVT share has not been counted by cells. The
+  eleventh pass's top gave the flat figures, but its sign-off record was
+  lost with its machine, and B1 has not run on a closed base.
 * One `make signoff` run from a clean checkout takes longer than a working
   session on this machine (about ten hours at the twelfth pass's
   figures), so it completes only where the build folder is kept between
