@@ -16,10 +16,10 @@ below names the run that made it. The hand-off views and the top's and
 B1's figures come from the tenth pass, when the top was rebuilt from
 synthesis on the lane's final views and the sixth pass's dematcher views
 (``runs/dm_top/tenth_pass.txt``, ``runs/dm_top_b1/tenth_pass.rst``). The
-dematcher's figures come from its eleventh-pass sign-off run, after two
-repair rounds on its routed database, which is still open on setup, hold,
-slew and clock slew (``runs/dm_dematcher/eleventh_pass_signoff.txt``). The
-flat clock figures come from the eleventh pass's netlists
+dematcher's figures come from its thirteenth-pass sign-off run on its
+router's database, the one that the tenth pass's top was built on, which is
+open on setup, hold, slew and clock slew
+(``runs/dm_dematcher/thirteenth_pass.txt``). The flat clock figures come from the eleventh pass's netlists
 (``runs/flat_timing/eleventh_run``). Timing is at SS for setup and at FF
 for hold, with 5% derates and 30 ps (setup) and 8 ps (hold) of
 uncertainty.
@@ -270,15 +270,18 @@ clock cell may be added, moved or resized.
      - run
    * - flat insertion, all clk sinks
      - 595 ps
-     - 530.2 ps SS, 346.5 ps FF
-     - eleventh pass, ``make clock-skew`` (``runs/flat_timing/eleventh_run``)
+     - 562.5 ps SS on the final dematcher database (530.2 ps SS and
+       346.5 ps FF on the eleventh pass's, after two repair rounds)
+     - tenth and eleventh passes, ``make clock-skew``
+       (``runs/flat_timing/tenth_run``, ``runs/flat_timing/eleventh_run``)
    * - flat skew, all clk sinks
      - 100 ps
-     - 96.3 ps SS, 64.4 ps FF
+     - 109.2 ps SS (a miss), 67.3 ps FF on the final dematcher database
+       (96.3 ps SS, 64.4 ps FF on the eleventh pass's)
      - same
    * - skew, top's own registers
      - 40 ps
-     - 27.9 ps SS, 17.8 ps FF
+     - 28.2 ps SS, 22.2 ps FF (27.9 and 17.8 ps on the eleventh pass's)
      - same
    * - dematcher, pin to registers (mean)
      - 325 +- 20 ps
@@ -332,9 +335,11 @@ pass's top and were not read again on later rebuilds. On the eleventh
 pass's netlists the lanes' sinks lie at 481.6 to 520.7 ps at SS, the
 dematcher's at 470.6 to 530.2 ps and the top's registers at 433.8 to
 461.8 ps (midway between early and late arrival, ``runs/flat_timing``), so
-the insertion and skew limits are met. On the tenth pass's top, on the
+the insertion and skew limits were met there. On the tenth pass's top, on the
 sixth pass's dematcher, the flat skew was 109.2 ps, set by one late memory
-clock pin of the dematcher that its second repair round now levels. The
+clock pin of the dematcher that its second repair round levels; that
+database is the final one again, so 109.2 ps is the figure that stands
+for it, over the 100 ps limit. The
 lane trunk pins arrive about 47 ps after their 240 ps budget, which the
 lanes' own insertion, below its budget, takes up in the flat insertion
 figure. The port skew at the top is 6.6 ps in the seventh-pass sign-off
@@ -360,12 +365,12 @@ M7 pins, and 2% in each partition, fed over its M6 pins.
      - 18.0 mW
      - 0.58% (2%)
      - lane sign-off, fifth pass (``runs/dm_lane/signoff.txt``); 18.0 mW
-       again in the twelfth pass
+       again in the thirteenth pass
    * - ``dm_dematcher``
      - 41.2 mW
      - 0.79% VDD, 0.62% VSS (2%)
      - sixth-pass sign-off (``runs/dm_dematcher/signoff.txt``); 41.2 mW
-       and IR passed again in the eleventh pass's run
+       and 0.79% again in the thirteenth pass's run
    * - ``dm_top``, own cells
      - 3.16 mW
      - 0.77% VDD, 0.77% VSS (1%) in the fourth-pass trial
@@ -453,12 +458,16 @@ The memories have typical-only timing views, so the following are estimates:
 Open
 ----
 
-* Only the lane is signed off (``runs/dm_lane/twelfth_pass.txt``). The
+* Only the lane is signed off (``runs/dm_lane/thirteenth_pass.txt``). The
   dematcher and the top are not.
-* The dematcher's sign-off run after two repair rounds on its routed
-  database misses setup (-126.4 ps), hold (-1.2 ps at FF), slew on 46 pins
-  and clock slew (94.2 ps on 18 pins) (``runs/dm_dematcher/eco.rst``). Its
-  tree lies at 384 to 403 ps against 325 +- 20 ps.
+* The dematcher's sign-off run on its router's database misses setup
+  (-97.2 ps), hold (-9.3 ps at FF, three of the 13 endpoints on the RX
+  sample inputs ``amp_data``), slew on 83 pins and clock slew (71.3 ps on
+  18 pins) (``runs/dm_dematcher/thirteenth_pass.txt``). Its tree lies at
+  384 to 403 ps against 325 +- 20 ps.
+* The top has not been timed with ``scan_en`` and ``test_mode`` free in
+  shift, so their paths from the top's pins are not yet judged against
+  their budget.
 * The top's sign-off run is open on IR, a tool row, and on the dematcher's
   own verdict. The hand-off views and both revisions' figures rest on the
   sixth pass's dematcher, and are made again once the dematcher is closed.

@@ -110,7 +110,7 @@ figure that rests on them is an estimate. The runs are in
 | mutants, control logic | 14 of 20 | top 15, lane 20, dematcher 17 of 20 | same |
 | four-state reset simulation | no control output unknown after reset | passes; fails on an RTL copy without the run reset | `make reset-xcheck reset-xcheck-bad` |
 | scan chains | one per partition, four at the top | lane 1,350 flops, dematcher 5,173 (regrouped), top 903 of its own on chain 2 and 145 on chain 3 | `flow/scripts/scan_insert.tcl`, `scan_chains.txt` beside each database |
-| scan shift simulation | every chain, final netlist | lane (1,350 flops) passes on the ninth pass's final netlist, dematcher (5,173 flops) on the sixth pass's; top (four chains of 2,700, 2,700, 6,076 and 145 flops) passes on the tenth pass's netlists | `make scan-shift-NAME`, `make scan-shift-bad` |
+| scan shift simulation | every chain, final netlist | lane (1,350 flops) and dematcher (5,173 flops) pass on the thirteenth pass's final netlists; top (four chains of 2,700, 2,700, 6,076 and 145 flops) passes on the tenth pass's netlists | `make scan-shift-NAME`, `make scan-shift-bad` |
 | lane setup slack after the tree (SS) | no worse than -50 ps | +72.0 ps | `make dm_lane-cts`, `runs/README.rst` |
 | lane hold slack after the tree (FF) | no worse than 0 | +8.4 ps (1,722 hold buffers, memories in the registers' window) | same |
 | lane slack, routed (sign-off) | 0 | setup +14.8 ps, hold +4.2 ps at FF; clock slew 41.7 ps at TT against 60; clock skew 38.1 ps (81.3 ps before the levelling on routed wires); `SIGNOFF PASS`; the release run passed in the ninth pass | rebuilt from synthesis in an empty build folder, `make dm_lane-final dm_lane-abstract` and `signoff run signoff/dm_lane.toml -j 4 --record`, thirteenth pass, `runs/dm_lane/thirteenth_pass.txt`; the same figures in the ninth to twelfth passes, with the release run (`signoff run signoff/dm_lane.toml --release -j 3`) in the ninth, `runs/dm_lane/signoff.txt`, `runs/dm_lane/clock_level.rst` |
@@ -118,12 +118,12 @@ figure that rests on them is an estimate. The runs are in
 | dematcher setup / hold after the tree | as above | -29.9 ps (one endpoint) / +1.4 ps (2,190 hold buffers), regrouped | `make dm_dematcher-cts`, `runs/dm_dematcher/regroup.rst` |
 | top slack, routed (sign-off) | 0 | setup +44.2 ps, hold +7.1 ps, both modes; clock slew, DRC and LVS pass; open on IR (tool row) and levels | rebuilt from synthesis, `make top-final THREADS=3`, `signoff run signoff/dm_top.toml -j 6 --record`, tenth pass, `runs/dm_top/tenth_pass.txt` |
 | scan_en and test_mode in shift | 40% of the 10 ns shift period outside | lane: scan_en setup +5,426.0 ps at SS, hold +35.6 ps at FF; dematcher: scan_en setup +5,278.9 ps at SS, hold +19.6 ps at FF; top and flat figures not run (no routed top in the thirteenth pass) | scratch OpenSTA session on each sign-off run's own layout, parasitics and shift SDC, thirteenth pass, `runs/sign_off_checks.rst` |
-| flat clock insertion | at most 595 ps | 530.2 ps at SS (all clk sinks), 346.5 ps at FF (third pass 719.6 ps) | `make clock-skew TIMING_SESSIONS=3`, eleventh pass, `runs/flat_timing/eleventh_run` |
-| top's own registers | within 40 ps | 27.9 ps at SS, 17.8 ps at FF; flat skew over all clk sinks 96.3 ps at SS (109.2 ps in the tenth pass), 64.4 ps at FF against 100 | same |
-| flat timing | setup and hold met in func and shift at SS and FF | setup -126.4 ps at func SS (8 endpoints), hold -1.2 ps at FF (1 endpoint, both modes), all inside the dematcher | `make flat-timing`, eleventh pass, `runs/flat_timing/eleventh_run` |
-| global route overflow | 0 | top 0 (tenth pass), lane 0, dematcher 24 after 15 extra passes (sixth pass, and the same in the twelfth pass's rebuild), cleared by the detailed route | `make dm_dematcher-final`, `runs/dm_dematcher/eco.rst` |
-| detailed route violations | 0 | lane 0 (and 0 after both repair rounds, twelfth pass), top 0 (tenth pass), dematcher 0 after 15 passes (twelfth pass, 23,342 at pass 0 and 973 at pass 3) and 0 after each of the eleventh pass's two repair rounds | `make dm_lane-final`, `make dm_dematcher-final`, `make top-final`, `runs/dm_dematcher/eco.rst` |
-| static IR drop | partitions 2%, top 1% | lane 0.55% (ninth pass); dematcher VDD 0.79%, VSS 0.62% (sixth pass); top 2.02% VDD, 1.92% VSS with the dematcher's current drawn at its centre (tool row, seventh pass, `runs/dm_top/ir_cause.rst`); 0.77% on the top's own cells in the fourth-pass trial | `signoff run signoff/NAME.toml`, `runs/NAME/signoff.txt` |
+| flat clock insertion | at most 595 ps | 530.2 ps at SS (all clk sinks), 346.5 ps at FF, on the eleventh pass's dematcher after two repair rounds; 562.5 ps at SS on the router's database, which is the final one again (tenth pass); third pass 719.6 ps | `make clock-skew TIMING_SESSIONS=3`, eleventh and tenth passes, `runs/flat_timing/eleventh_run`, `runs/flat_timing/tenth_run`; not run in the thirteenth pass |
+| top's own registers | within 40 ps | 28.2 ps at SS, 22.2 ps at FF (tenth pass; 27.9 and 17.8 ps in the eleventh); flat skew over all clk sinks 109.2 ps at SS (fails the 100 ps limit) and 67.3 ps at FF on the router's database of the dematcher, the final one (tenth pass); 96.3 ps and 64.4 ps on the eleventh pass's dematcher after two repair rounds, whose second round levels the late memory clock pin | same |
+| flat timing | setup and hold met in func and shift at SS and FF | not run in the thirteenth pass (no routed top); on the eleventh pass's netlists setup -126.4 ps at func SS (8 endpoints), hold -1.2 ps at FF (1 endpoint, both modes), all inside the dematcher, with scan_en and test_mode held in shift | `make flat-timing`, eleventh pass, `runs/flat_timing/eleventh_run` |
+| global route overflow | 0 | top 0 (tenth pass), lane 0, dematcher 24 after 15 extra passes (sixth pass, and the same in the twelfth and thirteenth passes' rebuilds), cleared by the detailed route | `make dm_dematcher-final`, `runs/dm_dematcher/eco.rst` |
+| detailed route violations | 0 | lane 0 (and 0 after both repair rounds, thirteenth pass), top 0 (tenth pass), dematcher 0 after 15 passes (twelfth and thirteenth passes, 23,342 at pass 0 and 973 at pass 3) and 0 after each of the eleventh pass's two repair rounds | `make dm_lane-final`, `make dm_dematcher-final`, `make top-final`, `runs/dm_dematcher/eco.rst` |
+| static IR drop | partitions 2%, top 1% | lane 0.55% (ninth pass; passes again in the thirteenth); dematcher 0.79% (sixth pass, VSS 0.62%, and thirteenth pass); top 2.02% VDD, 1.92% VSS with the dematcher's current drawn at its centre (tool row, seventh pass, `runs/dm_top/ir_cause.rst`); 0.77% on the top's own cells in the fourth-pass trial | `signoff run signoff/NAME.toml`, `runs/NAME/signoff.txt` |
 | outline | 2:1 | 429.84 x 214.92 um, 2.000 | `make top-floorplan-check` |
 | partition utilization | 46% | lane 46.8% (routed, sign-off); dematcher 51.7% (routed, sign-off; 47% placed, with the 1,020 added row flops) | sign-off placement; `make top-floorplan-check` |
 | channels | at most 12 um | 11.664, 11.232, 10.8 um | `make top-floorplan-check` |
@@ -174,6 +174,12 @@ These are open after the thirteenth pass through the flow:
   chain can end far from `scan_out` (395 um in the dematcher). The repair's
   port repeaters mend the timing of such a net, but the stitch does not yet
   aim its end at the port.
+* The flat clock skew over all clk sinks misses its 100 ps limit on the
+  final dematcher database: 109.2 ps at SS on the tenth pass's top, set by
+  one late memory clock pin of the dematcher that only its second repair
+  round, outside the build, levels (96.3 ps on the eleventh pass's
+  database) (`runs/flat_timing/tenth_run`). It has not run in the
+  thirteenth pass.
 * The top's IR check draws each hardened partition's whole current at one
   column at its centre, on each of its M6 supply pins, so nearly all of the
   drop at the dematcher falls in 2.7 um of its own pin (2.02% VDD and
