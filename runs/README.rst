@@ -117,6 +117,7 @@ dm_dematcher same                                   routed       -97.2     -1377
 dm_dematcher same, first repair round               ECO route    -         -         -           -        389     14 passes, 2 h 55 min; stopped
 dm_lane      thirteenth pass, scan_en in shift      routed       +14.8     0         +4.2        -        0       4 h 6 min to views; sign-off PASS
 dm_dematcher thirteenth pass, router's database     routed       -97.2     -1377.3   -9.3 (FF)   -        0       15 passes, 3 h 22 min; final; sign-off OPEN
+dm_top       thirteenth pass, from synthesis        global route +50.2     0         +10.2       0        -       as in the tenth pass; route not finished
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against

@@ -33,7 +33,10 @@ checks. The top and B1 were
 not rebuilt in the pass, so their last runs are the tenth pass's, made with
 the old checks; their sign-off with the new ones, B1's power and levels
 checks on judged lane views, the flat timing of the two pins and the top's
-SLVT count are open.
+SLVT count are open. A rebuild of the top from synthesis on the new
+partition views (`make top-final THREADS=3`) reached its detailed route
+in the pass, with its global route as in the tenth pass (setup +50.2 ps,
+no overflow, 2 hold buffers), and did not finish.
 
 The lane is signed off, with the same figures as in the ninth to twelfth
 passes (setup +14.8 ps, hold +4.2 ps at FF, clock skew 38.1 ps). Its shift
