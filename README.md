@@ -29,8 +29,7 @@ request bus states what the RTL does. The keyed rows and the SLVT count
 fail on a bad input there; the flat-timing case for the two pins needs the
 routed top and has not run. The lane and the dematcher were rebuilt from
 synthesis in an empty build folder and run through sign-off with the new
-checks. The top and B1 were
-not rebuilt in the pass, so their last runs are the tenth pass's, made with
+checks. The top and B1 were not rebuilt in the pass, so their last runs are the tenth pass's, made with
 the old checks; their sign-off with the new ones, B1's power and levels
 checks on judged lane views, the flat timing of the two pins and the top's
 SLVT count are open. A rebuild of the top from synthesis on the new
@@ -62,16 +61,19 @@ The top passes every class but two in its tenth-pass run (setup +44.2 ps and
 hold +7.1 ps in both modes). Its IR check draws the dematcher's whole current
 at one column at the dematcher's centre, which is a tool row
 (`runs/dm_top/ir_cause.rst`), and its levels check waits for the dematcher.
-In that run the levels check also failed its `dm_lane` item and the power
-check counted every lane at zero (44.4 mW against 116.5 mW), which the
-row then keyed by check absorbed; B1's tenth-pass run has the same fault.
-The eleventh pass rebuilt the top on that pass's dematcher views for the flat
-figures, but its sign-off record was lost with its machine. On those final
-netlists flat timing misses only on the dematcher's own paths (setup
--126.4 ps, hold -1.2 ps), and the flat clock meets its budget: insertion
-530.2 ps at SS (limit 595), skew over all clk sinks 96.3 ps at SS and
-64.4 ps at FF (limit 100), and the top's own registers within 27.9 ps
-(limit 40) (`runs/flat_timing/eleventh_run`).
+In that run the levels check also failed its `dm_lane` item, which the row
+then keyed by check absorbed, and the power check counted every lane at
+zero (44.4 mW against 116.5 mW), and IR ran on that power; B1's
+tenth-pass run has the same fault. The eleventh pass rebuilt the top on
+that pass's dematcher views, after two repair rounds, for the flat figures,
+but its sign-off record was lost with its machine. On those netlists flat
+timing missed only on the dematcher's own paths (setup -126.4 ps, hold
+-1.2 ps), and the flat clock met its budget: insertion 530.2 ps at SS
+(limit 595), skew over all clk sinks 96.3 ps at SS and 64.4 ps at FF
+(limit 100), and the top's own registers within 27.9 ps (limit 40)
+(`runs/flat_timing/eleventh_run`). On the router's database of the
+dematcher, the final one again, the tenth pass's flat skew was 109.2 ps at
+SS, over the limit (`runs/flat_timing/tenth_run`).
 
 Revision B1, the RX amplitude bus moved to the north edge, is a script on
 the routed base top (`make b1`, `eco/`). On the tenth pass's top its
