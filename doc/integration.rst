@@ -236,7 +236,7 @@ amplitude buses under B1's budgets, on the base and on B1
        +5,278.9 ps, hold +19.6 ps. The paths through the top to both
        pins have not been timed against the budget: no top was built with
        the new shift SDC.
-     - a scratch OpenSTA session on each partition's thirteenth-pass
+     - ``runs/tools/port_slack.sh``, an OpenSTA session on each partition's thirteenth-pass
        sign-off run (its layout, parasitics and shift SDC), reporting from
        ``scan_en`` (``runs/sign_off_checks.rst``)
 

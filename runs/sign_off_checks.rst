@@ -63,7 +63,7 @@ no path from either pin was timed in any sign-off mode.
 After: the shift SDCs leave both pins free and give them the 40% shift budget
 of every other port (at the top against both clocks). The lane's shift mode
 now times 8,090 endpoints (6,718 before) and passes. Slack of scan_en in the
-lane's shift mode, in a scratch OpenSTA session on the sign-off run's own
+lane's shift mode, in an OpenSTA session (``runs/tools/port_slack.sh``) on the sign-off run's own
 layout, parasitics, libraries and SDC: setup +5,426.0 ps at SS (to
 ``u_rows/g_field[8].u_gate/u_icg/SE``), hold +35.6 ps at FF (to an engine's
 ``x[8]`` SE pin). The dematcher's figures are in its record.

@@ -122,7 +122,7 @@ figure that rests on them is an estimate. The runs are in
 | dematcher slack, routed (sign-off) | 0 | setup -97.2 ps (48 endpoints, func SS), hold -9.3 ps at FF (13 endpoints, three on the RX sample inputs); clock slew 71.3 ps at TT on 18 pins; 83 pins over the slew limit at SS; the router's database, without repair on its routed wires | rebuilt from synthesis in an empty build folder, `make dm_dematcher-final dm_dematcher-abstract` (router's database), `signoff run signoff/dm_dematcher.toml -j 8 --record`, thirteenth pass, `runs/dm_dematcher/thirteenth_pass.txt` |
 | dematcher setup / hold after the tree | as above | -29.9 ps (one endpoint) / +1.4 ps (2,190 hold buffers), regrouped | `make dm_dematcher-cts`, `runs/dm_dematcher/regroup.rst` |
 | top slack, routed (sign-off) | 0 | setup +44.2 ps, hold +7.1 ps, both modes; clock slew, DRC and LVS pass; open on IR (tool row) and levels | rebuilt from synthesis, `make top-final THREADS=3`, `signoff run signoff/dm_top.toml -j 6 --record`, tenth pass, `runs/dm_top/tenth_pass.txt` |
-| scan_en and test_mode in shift | 40% of the 10 ns shift period outside | lane: scan_en setup +5,426.0 ps at SS, hold +35.6 ps at FF; dematcher: scan_en setup +5,278.9 ps at SS, hold +19.6 ps at FF; top and flat figures not run (no routed top in the thirteenth pass) | scratch OpenSTA session on each sign-off run's own layout, parasitics and shift SDC, thirteenth pass, `runs/sign_off_checks.rst` |
+| scan_en and test_mode in shift | 40% of the 10 ns shift period outside | lane: scan_en setup +5,426.0 ps at SS, hold +35.6 ps at FF; dematcher: scan_en setup +5,278.9 ps at SS, hold +19.6 ps at FF; top and flat figures not run (no routed top in the thirteenth pass) | `runs/tools/port_slack.sh`, an OpenSTA session on each sign-off run's own layout, parasitics and shift SDC, thirteenth pass, `runs/sign_off_checks.rst` |
 | flat clock insertion | at most 595 ps | 530.2 ps at SS (all clk sinks), 346.5 ps at FF, on the eleventh pass's dematcher after two repair rounds; 562.5 ps at SS on the router's database, which is the final one again (tenth pass); third pass 719.6 ps | `make clock-skew TIMING_SESSIONS=3`, eleventh and tenth passes, `runs/flat_timing/eleventh_run`, `runs/flat_timing/tenth_run`; not run in the thirteenth pass |
 | top's own registers | within 40 ps | 28.2 ps at SS, 22.2 ps at FF (tenth pass; 27.9 and 17.8 ps in the eleventh); flat skew over all clk sinks 109.2 ps at SS (fails the 100 ps limit) and 67.3 ps at FF on the router's database of the dematcher, the final one (tenth pass); 96.3 ps and 64.4 ps on the eleventh pass's dematcher after two repair rounds, whose second round levels the late memory clock pin | same |
 | flat timing | setup and hold met in func and shift at SS and FF | not run in the thirteenth pass (no routed top); on the eleventh pass's netlists setup -126.4 ps at func SS (8 endpoints), hold -1.2 ps at FF (1 endpoint, both modes), all inside the dematcher, with scan_en and test_mode held in shift | `make flat-timing`, eleventh pass, `runs/flat_timing/eleventh_run` |
