@@ -55,6 +55,14 @@ set_input_delay {*}$clk_outside -max $shift_budget $test_inputs
 set_input_delay {*}$clk_outside -min 0 $test_inputs
 set_input_delay {*}$ring_outside -max $shift_budget -add_delay $test_inputs
 set_input_delay {*}$ring_outside -min 0 -add_delay $test_inputs
+# Hold: each clock's registers and outputs are checked against that
+# clock's window of the two pins only. The shift clocks are unrelated, so a
+# change in the window of one clock is no event of the other's registers:
+# without these two, a change 0 ps after ring_clk's mean register arrival
+# (about 110 ps at SS) is taken to race clk registers that are clocked about
+# 390 ps later. Setup stays timed against both windows.
+set_false_path -hold -from [get_clocks ring_clk] -through $test_inputs -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -through $test_inputs -to [get_clocks ring_clk]
 
 # clock-domain crossings in the ring node
 # The same toggle handshake and held buses as in the functional mode, with
