@@ -166,3 +166,48 @@ skew, top's own registers        28.2 ps          27.9 ps
 memory clock pins in, and its latest sinks are now its ``stage_data``
 registers (526.2 to 530.2 ps). The window runs from the top's
 ``u_unpacker`` registers (433.8 ps) to them, 3.7 ps inside the limit.
+
+Thirteenth pass: scan_en and test_mode timed in shift
+-----------------------------------------------------
+
+The lane and the dematcher were rebuilt from synthesis (the dematcher's
+final database is its router's own again), and the top was rebuilt from
+synthesis on their views (``make top-final THREADS=3``). ``make
+flat-timing TIMING_SESSIONS=4`` and ``make clock-skew TIMING_SESSIONS=2``
+ran on the final netlists and SPEF of all three (``thirteenth_run``), with
+the shift SDC that leaves ``scan_en`` and ``test_mode`` free and gives them
+the 40% shift budget against each clock's window.
+
+Flat timing fails only inside the dematcher, on the paths of the tenth
+pass: setup -97.2 ps at func SS on 40 endpoints, hold -9.3 ps at FF on 10
+endpoints in both modes (the worst ``u_rows_a/fetch_read`` to an engine's
+``hold_index[19]``). The two pins meet their budget:
+
+============== ============ ============ ============ ============
+pin            setup SS     hold SS      setup FF     hold FF
+============== ============ ============ ============ ============
+``scan_en``    +4,846.0 ps  +10.1 ps     +5,267.2 ps  +1.7 ps
+``test_mode``  +1,259.4 ps  +103.8 ps    +1,582.7 ps  +37.7 ps
+============== ============ ============ ============ ============
+
+The worst ``scan_en`` hold path runs to ``u_registers/tbl_wdata[3]``'s
+scan enable, whose clock arrives 44.6 ps after the register from which
+the budget counts (late arrivals at FF, the sign-off run's path). A first run with the
+shift SDC checking each pin's hold against both clocks' windows failed
+it by -313.2 ps at SS (1,170 endpoints): a change 0 ps after ring_clk's
+mean register arrival (108 ps) was taken to race clk registers clocked
+about 390 ps later. The two shift clocks are unrelated, so the SDC now
+checks hold only against the window of each register's own clock, and
+still times setup against both.
+
+The flat clock figures are those of the tenth pass to the tenth of a
+picosecond (``clock_skew_summary.txt`` in both runs): insertion 562.5 ps
+at SS, skew over all clk sinks 109.2 ps at SS, over the 100 ps limit, and
+67.3 ps at FF, the top's own registers within 28.2 ps at SS and 22.2 ps at
+FF. The window runs from the top's registers (453.4 ps) to the dematcher's
+``u_drain/u_buffer1/u_regfile/rclk`` (562.5 ps), which only the
+dematcher's second repair round, outside the build, levels.
+
+``make flat-timing-bad`` passed: each broken input failed the check for its
+own reason, and the new case, both pins held at 1 in shift, failed with
+``shift.SS: scan_en_setup has no timed path``.
