@@ -13,14 +13,14 @@ outline and its clock trees are the base's.
 
 The lane is signed off, and the dematcher and the top are not. Every figure
 below names the run that made it. The hand-off views and the top's and
-B1's figures come from the tenth pass, when the top was rebuilt from
-synthesis on the lane's final views and the sixth pass's dematcher views
-(``runs/dm_top/tenth_pass.txt``, ``runs/dm_top_b1/tenth_pass.rst``). The
-dematcher's figures come from its thirteenth-pass sign-off run on its
-router's database, the one that the tenth pass's top was built on, which is
-open on setup, hold, slew and clock slew
-(``runs/dm_dematcher/thirteenth_pass.txt``). The flat clock figures come from the eleventh pass's netlists
-(``runs/flat_timing/eleventh_run``). Timing is at SS for setup and at FF
+B1's figures come from the thirteenth pass, in which every level was
+rebuilt from synthesis and signed off (``runs/dm_top/thirteenth_pass.txt``,
+``runs/dm_top_b1/thirteenth_pass.rst``). The dematcher's figures come from
+its thirteenth-pass sign-off run on its router's database, which is open
+on setup, hold, slew and clock slew
+(``runs/dm_dematcher/thirteenth_pass.txt``). The flat timing and flat
+clock figures come from the thirteenth pass's netlists
+(``runs/flat_timing/thirteenth_run``). Timing is at SS for setup and at FF
 for hold, with 5% derates and 30 ps (setup) and 8 ps (hold) of
 uncertainty.
 
@@ -138,9 +138,9 @@ shapes each for VDD and VSS in the top's trial sign-off run).
 In B1, ``eco/b1.tcl`` moves the RX amplitude pins to the top of the east
 channel at the north edge (y = 214.92 um), on M5, 0.024 x 0.3 um and three
 tracks apart, in the widest gap between the channel's M5 supply straps.
-Every pin gets a ``BUFx6f`` 2 um below it. On the tenth pass's routed top
-(``runs/dm_top_b1/tenth_pass.rst``) they landed here, as they did on the
-third and seventh passes' tops:
+Every pin gets a ``BUFx6f`` 2 um below it. On the thirteenth pass's routed
+top (``runs/dm_top_b1/thirteenth_pass.rst``) they landed here, as they did
+on the third, seventh and tenth passes' tops:
 
 ================== ===== ==============================================
 port               layer x, um
@@ -197,9 +197,10 @@ shift mode every port with a delay gets 40% of the 10 ns shift period.
      - same
    * - ``scan_en``, ``test_mode``
      - south
-     - held at 0 in func; in shift 4 ns (40% of the shift period) against
-       both clocks, timed to every scan enable, clock-gate test enable and
-       reset bypass
+     - held at 0 in func; in shift 4 ns (40% of the shift period), timed to
+       every scan enable, clock-gate test enable and reset bypass: setup
+       against both clocks' windows, hold against the window of each
+       register's own clock (the shift clocks are unrelated)
      - same
 
 The sign-off runs give the worst slack over all endpoints, which include
@@ -215,27 +216,31 @@ amplitude buses under B1's budgets, on the base and on B1
      - result
      - run
    * - base
-     - Setup +44.2 ps (func SS) and hold +7.1 ps (FF) over all endpoints
-       in both modes, so every budget above was met but those of
-       ``scan_en`` and ``test_mode``, which that run's shift SDC held at 1
-       and did not time.
-     - tenth-pass sign-off of the top (``signoff run signoff/dm_top.toml
-       -j 6 --record``, ``runs/dm_top/tenth_pass.txt``)
+     - Setup +44.2 ps (func SS) over all endpoints; hold +7.1 ps (FF) in
+       func and +1.7 ps in shift (``scan_en``), so every budget above was
+       met.
+     - thirteenth-pass sign-off of the top (``signoff run
+       signoff/dm_top.toml -j 6 --record``,
+       ``runs/dm_top/thirteenth_pass.txt``)
    * - base, under B1's amplitude budgets
      - RX setup +187.4 ps (SS), hold +7.0 ps (FF); TX setup +177.9 ps,
        hold +76.3 ps
-     - ``make b1-ports`` on the tenth pass's top
+     - ``make b1-ports`` on the thirteenth pass's top
    * - B1
      - RX setup +101.4 ps (SS), hold +48.1 ps (FF); TX setup +177.4 ps,
-       hold +74.9 ps; over all endpoints setup +44.2 ps and hold +8.4 ps
-     - ``make b1 b1-ports`` and ``signoff run signoff/dm_top_b1.toml -j 5
-       --record`` on the tenth pass's top
-       (``runs/dm_top_b1/tenth_pass.rst``)
+       hold +74.9 ps; over all endpoints setup +44.2 ps, hold +8.4 ps in
+       func and +0.1 ps in shift (``scan_en``)
+     - ``make b1 b1-ports`` and ``signoff run signoff/dm_top_b1.toml -j 6
+       --record`` on the thirteenth pass's top
+       (``runs/dm_top_b1/thirteenth_pass.rst``)
+   * - ``scan_en`` and ``test_mode`` in shift, from the top's pins
+     - ``scan_en`` setup +4,846.0 ps (SS), hold +1.7 ps (FF);
+       ``test_mode`` setup +1,259.4 ps, hold +37.7 ps
+     - ``make flat-timing``, flat across the three levels, thirteenth
+       pass (``runs/flat_timing/thirteenth_run``)
    * - ``scan_en`` in shift, inside the partitions
      - lane setup +5,426.0 ps (SS), hold +35.6 ps (FF); dematcher setup
-       +5,278.9 ps, hold +19.6 ps. The paths through the top to both
-       pins have not been timed against the budget: no top was built with
-       the new shift SDC.
+       +5,278.9 ps, hold +19.6 ps
      - ``runs/tools/port_slack.sh``, an OpenSTA session on each partition's thirteenth-pass
        sign-off run (its layout, parasitics and shift SDC), reporting from
        ``scan_en`` (``runs/sign_off_checks.rst``)
@@ -247,9 +252,13 @@ all endpoints, thirteenth pass, ``runs/dm_lane/thirteenth_pass.txt``). The
 dematcher's sign-off run misses setup by 97.2 ps on 48 endpoints inside it
 (the worst from a table entry control into ``u_table/tbl_rdata``) and hold
 by 9.3 ps at FF on 13, from ``u_rows_a/fetch_read`` to engine scan inputs
-(thirteenth pass, ``runs/dm_dematcher/thirteenth_pass.txt``). Every miss
-has both ends on registers inside the partition, so its port budgets were
-met.
+(thirteenth pass, ``runs/dm_dematcher/thirteenth_pass.txt``). Three of the
+hold misses are on its RX sample input budget (``amp_data[8]``, ``[6]`` and
+``[14]`` to ``in_data``, -5.2, -3.6 and -3.2 ps); every other miss has
+both ends on registers inside the partition. In the flat run, where the
+top's own registers drive ``amp_data``, those three paths pass, and flat
+timing misses only on the dematcher's internal paths
+(``runs/flat_timing/thirteenth_run``).
 
 Clocks
 ------
@@ -270,14 +279,14 @@ clock cell may be added, moved or resized.
      - run
    * - flat insertion, all clk sinks
      - 595 ps
-     - 562.5 ps SS on the final dematcher database (530.2 ps SS and
-       346.5 ps FF on the eleventh pass's, after two repair rounds)
-     - tenth and eleventh passes, ``make clock-skew``
-       (``runs/flat_timing/tenth_run``, ``runs/flat_timing/eleventh_run``)
+     - 562.5 ps SS, 360.6 ps FF (530.2 ps SS on the eleventh pass's
+       dematcher, after two repair rounds)
+     - thirteenth pass, ``make clock-skew``
+       (``runs/flat_timing/thirteenth_run``; ``runs/flat_timing/eleventh_run``)
    * - flat skew, all clk sinks
      - 100 ps
-     - 109.2 ps SS (a miss), 67.3 ps FF on the final dematcher database
-       (96.3 ps SS, 64.4 ps FF on the eleventh pass's)
+     - 109.2 ps SS (a miss), 67.3 ps FF (96.3 ps SS, 64.4 ps FF on the
+       eleventh pass's dematcher)
      - same
    * - skew, top's own registers
      - 40 ps
@@ -331,19 +340,19 @@ clock cell may be added, moved or resized.
      - third pass (``runs/flat_timing``)
 
 The rows on the trunk and on the top's mean arrival come from the seventh
-pass's top and were not read again on later rebuilds. On the eleventh
-pass's netlists the lanes' sinks lie at 481.6 to 520.7 ps at SS, the
-dematcher's at 470.6 to 530.2 ps and the top's registers at 433.8 to
-461.8 ps (midway between early and late arrival, ``runs/flat_timing``), so
-the insertion and skew limits were met there. On the tenth pass's top, on the
-sixth pass's dematcher, the flat skew was 109.2 ps, set by one late memory
-clock pin of the dematcher that its second repair round levels; that
-database is the final one again, so 109.2 ps is the figure that stands
-for it, over the 100 ps limit. The
+pass's top and were not read again on later rebuilds. On the thirteenth
+pass's netlists the lanes' sinks lie at 485.0 to 526.6 ps at SS, the
+dematcher's at 467.2 to 562.5 ps and the top's registers at 453.4 to
+481.6 ps (midway between early and late arrival,
+``runs/flat_timing/thirteenth_run``). The flat skew of 109.2 ps, over the
+100 ps limit, is set by one late memory clock pin of the dematcher
+(``u_drain/u_buffer1/u_regfile/rclk``), which its second repair round,
+outside the build, levels: on the eleventh pass's dematcher after that
+round the skew was 96.3 ps. The
 lane trunk pins arrive about 47 ps after their 240 ps budget, which the
 lanes' own insertion, below its budget, takes up in the flat insertion
 figure. The port skew at the top is 6.6 ps in the seventh-pass sign-off
-run. B1's clock figures are in ``runs/dm_top_b1/tenth_pass.rst``.
+run. B1's clock figures are in ``runs/dm_top_b1/thirteenth_pass.rst``.
 
 Power and IR drop
 -----------------
@@ -377,11 +386,11 @@ M7 pins, and 2% in each partition, fed over its M6 pins.
      - seventh-pass sign-off for the power, fourth-pass trial for the drop
        (``runs/dm_top/closure.rst``)
    * - ``dm_top``, with the partitions
-     - 116.4 mW, each partition at its own run's figure
+     - 116.5 mW, each partition at its own run's figure
      - 2.02% VDD, 1.92% VSS (1%)
-     - seventh-pass sign-off of the top (``runs/dm_top/seventh_pass.txt``)
+     - thirteenth-pass sign-off of the top (``runs/dm_top/thirteenth_pass.txt``)
 
-The top's total of 116.4 mW counts each lane at 18.0 mW and the
+The top's total of 116.5 mW counts each lane at 18.0 mW and the
 dematcher at 41.2 mW from their own runs. Its 2.02% is set by where the
 sign-off check draws a hardened block's whole current (at one column at
 its centre), and nearly all of the drop falls along 2.7 um of the
@@ -410,9 +419,9 @@ chain in               out               clock    contents                     f
 ===== ================ ================= ======== ============================ ===============
 
 The counts are those of the final netlists. The scan shift simulation
-passes on the lane's and the dematcher's final netlists of the sixth pass
-(``make scan-shift-dm_lane``, ``make scan-shift-dm_dematcher``) and on the
-top's of the seventh pass (``make scan-shift-dm_top``, every chain).
+passes on the final netlists of the thirteenth pass (``make
+scan-shift-dm_lane``, ``make scan-shift-dm_dematcher``, and ``make
+scan-shift-dm_top`` for every chain through all three levels).
 
 Resets
 ------
@@ -465,10 +474,16 @@ Open
   sample inputs ``amp_data``), slew on 83 pins and clock slew (71.3 ps on
   18 pins) (``runs/dm_dematcher/thirteenth_pass.txt``). Its tree lies at
   384 to 403 ps against 325 +- 20 ps.
-* The top has not been timed with ``scan_en`` and ``test_mode`` free in
-  shift, so their paths from the top's pins are not yet judged against
-  their budget.
-* The top's sign-off run is open on IR, a tool row, and on the dematcher's
-  own verdict. The hand-off views and both revisions' figures rest on the
-  sixth pass's dematcher, and are made again once the dematcher is closed.
+* The flat clock skew over all clk sinks is 109.2 ps at SS, over its
+  100 ps limit, set by one late memory clock pin of the dematcher
+  (``runs/flat_timing/thirteenth_run``).
+* The top's and B1's sign-off runs are open on IR, a tool row, and on the
+  dematcher's own verdict. The hand-off views and both revisions' figures
+  rest on the dematcher's router database, and are made again once the
+  dematcher is closed.
+* ``scan_en``'s hold margin in shift is thin: +1.7 ps at FF from the top's
+  pin to ``u_registers/tbl_wdata[3]`` on the base and +0.1 ps on B1; on
+  the base that register's clock arrives 44.6 ps after the register from
+  which the budget counts. A tester that changes
+  ``scan_en`` right at a clk edge leaves no more than that.
 * The hand-off holds no abstract (LEF and Liberty) of ``dm_top`` itself.

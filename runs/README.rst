@@ -117,7 +117,9 @@ dm_dematcher same                                   routed       -97.2     -1377
 dm_dematcher same, first repair round               ECO route    -         -         -           -        389     14 passes, 2 h 55 min; stopped
 dm_lane      thirteenth pass, scan_en in shift      routed       +14.8     0         +4.2        -        0       4 h 6 min to views; sign-off PASS
 dm_dematcher thirteenth pass, router's database     routed       -97.2     -1377.3   -9.3 (FF)   -        0       15 passes, 3 h 22 min; final; sign-off OPEN
-dm_top       thirteenth pass, from synthesis        global route +50.2     0         +10.2       0        -       as in the tenth pass; route not finished
+dm_top       thirteenth pass, from synthesis        global route +50.2     0         +10.2       0        -       as in the tenth pass
+dm_top       same                                   routed       +44.2     0         +1.7 (FF)   0        0       5 passes; sign-off OPEN on ir (tool), levels
+dm_top_b1    B1 on the thirteenth pass's top        routed       +44.2     0         +0.1 (FF)   -        0       27 top cells changed (0.31%); sign-off OPEN
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against

@@ -40,15 +40,15 @@ dm_top,bench_workload_start_ns,66863.6
 dm_top,cell_area_um2,1175.66
 dm_top,core_area_um2,92381.2
 dm_top,die_area_um2,92381.2
-dm_top,excepted_endpoints,356
-dm_top,exceptions,19
-dm_top,hold_slack_ns,0.007083
+dm_top,excepted_endpoints,1490
+dm_top,exceptions,20
+dm_top,hold_slack_ns,0.001694
 dm_top,max_delays_ns,9.015
 dm_top,period_ns,1.015
-dm_top,power_mw,44.4017
+dm_top,power_mw,116.524
 dm_top,setup_slack_ns,0.044212
 dm_top,synth_cells,7923
-dm_top,timed_endpoints,5408
+dm_top,timed_endpoints,6458
 dm_top,wire_length_um,107865
 dm_top_b1,bench_cycles,69778
 dm_top_b1,bench_rx_amplitudes_per_clock,12
@@ -60,13 +60,13 @@ dm_top_b1,bench_workload_start_ns,66863.6
 dm_top_b1,cell_area_um2,1179.45
 dm_top_b1,core_area_um2,92381.2
 dm_top_b1,die_area_um2,92381.2
-dm_top_b1,excepted_endpoints,356
-dm_top_b1,exceptions,19
-dm_top_b1,hold_slack_ns,0.008359
+dm_top_b1,excepted_endpoints,1490
+dm_top_b1,exceptions,20
+dm_top_b1,hold_slack_ns,0.000127
 dm_top_b1,max_delays_ns,9.015
 dm_top_b1,period_ns,1.015
-dm_top_b1,power_mw,44.406
+dm_top_b1,power_mw,116.528
 dm_top_b1,setup_slack_ns,0.044213
 dm_top_b1,synth_cells,7923
-dm_top_b1,timed_endpoints,5408
+dm_top_b1,timed_endpoints,6458
 dm_top_b1,wire_length_um,111498

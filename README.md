@@ -129,17 +129,17 @@ figure that rests on them is an estimate. The runs are in
 | channels | at most 12 um | 11.664, 11.232, 10.8 um | `make top-floorplan-check` |
 | SLVT share | at most 35% of cells | lane 26.3% of cells (23.7% of area), dematcher 29.5% (23.5%), top 0.0%, routed, thirteenth pass | `make vt-check`, `runs/sign_off_checks.rst` |
 | cells (first synthesis) | about 114,000 | 115,290 at LANE_PAIRS = 3 | `runs/cell_counts.rst` |
-| B1 amplitude ports (SS setup, FF hold) | RX input delay 528 ps, TX output delay 508 ps | RX +101.4 / +48.1 ps, TX +177.4 / +74.9 ps (base under the B1 budgets: RX +187.4 / +7.0 ps, TX +177.9 / +76.3 ps) | `make b1 b1-ports b1-check b1-check-bad THREADS=3`, tenth pass, `runs/dm_top_b1/tenth_pass.rst` |
+| B1 amplitude ports (SS setup, FF hold) | RX input delay 528 ps, TX output delay 508 ps | RX +101.4 / +48.1 ps, TX +177.4 / +74.9 ps (base under the B1 budgets: RX +187.4 / +7.0 ps, TX +177.9 / +76.3 ps) | `make b1 b1-ports b1-check b1-check-bad THREADS=3`, thirteenth pass, `runs/dm_top_b1/thirteenth_pass.rst` |
 | B1 changed instances | top 4%, each partition 1% | top 27 of 8,776 (0.31%), lanes and dematcher 0 | `make b1-check`, same |
-| B1 sign-off | SIGNOFF PASS | setup +44.2 ps, hold +8.4 ps; frozen, crossings, clocks, DRC and LVS pass (28 checks); open on IR (tool row) and levels | `signoff run signoff/dm_top_b1.toml -j 5 --record`, tenth pass, `runs/dm_top_b1/tenth_pass.rst` |
+| B1 sign-off | SIGNOFF PASS | setup +44.2 ps; hold +8.4 ps in func and +0.1 ps in shift at FF (`scan_en`); frozen, crossings, clocks, DRC and LVS pass (28 checks); the power check counts every partition (116.53 mW); open on IR (tool row) and levels (dm_dematcher) | `signoff run signoff/dm_top_b1.toml -j 6 --record`, thirteenth pass, `runs/dm_top_b1/thirteenth_pass.rst` |
 
 Each failing item of a sign-off check is a row of its own in
 `signoff/pending`, keyed by level, check and item, and the project's own
 misses have rows of their own there too. The dematcher's sign-off runs
 are kept in `runs/dm_dematcher` (the thirteenth pass's in
 `thirteenth_pass.txt`, the eleventh pass's, after two repair rounds, in
-`eleventh_pass_signoff.txt`), the tenth pass's runs of the top and of B1 in
-`runs/dm_top/tenth_pass.txt` and `runs/dm_top_b1/tenth_pass.rst`, and the
+`eleventh_pass_signoff.txt`), the thirteenth pass's runs of the top and of B1 in
+`runs/dm_top/thirteenth_pass.txt` and `runs/dm_top_b1/thirteenth_pass.rst`, and the
 flat timing and flat clock figures in `runs/flat_timing`. The figures come
 from the stage targets named in the table, on one build each pass, since
 no `make signoff` run has completed.
@@ -175,17 +175,15 @@ These are open after the thirteenth pass through the flow:
   port repeaters mend the timing of such a net, but the stitch does not yet
   aim its end at the port.
 * The flat clock skew over all clk sinks misses its 100 ps limit on the
-  final dematcher database: 109.2 ps at SS on the tenth pass's top, set by
-  one late memory clock pin of the dematcher that only its second repair
-  round, outside the build, levels (96.3 ps on the eleventh pass's
-  database) (`runs/flat_timing/tenth_run`). It has not run in the
-  thirteenth pass.
+  final dematcher database: 109.2 ps at SS on the thirteenth pass's
+  netlists, set by one late memory clock pin of the dematcher that only
+  its second repair round, outside the build, levels (96.3 ps on the
+  eleventh pass's database) (`runs/flat_timing/thirteenth_run`).
 * The top's IR check draws each hardened partition's whole current at one
   column at its centre, on each of its M6 supply pins, so nearly all of the
   drop at the dematcher falls in 2.7 um of its own pin (2.02% VDD and
-  1.92% VSS, seventh pass, and the same with signoff 1.6d in the eighth
-  and tenth). The installed command is still 1.6d, and no top database
-  was routed in the twelfth or thirteenth pass to try it again. The row is a tool row,
+  1.92% VSS, the same with signoff 1.6d in the thirteenth pass's run,
+  where every partition counts at its own run's power). The row is a tool row,
   and the dematcher's own IR check and the top's on its own cells stand in
   for it.
 * The second round's clock slew repair runs after its levelling, so a leaf
@@ -198,14 +196,11 @@ These are open after the thirteenth pass through the flow:
   which sign-off's modes hold off. A session with those arcs on read
   +56.3 ps on a scratch rebuild with the same settings
   (`runs/dm_top/resistance_aware.rst`).
-* The top and B1 were last signed off in the tenth pass, on the sixth
-  pass's dematcher and with the old checks: their rows then waived whole
-  checks, and their shift mode held `scan_en` and `test_mode` by case
-  analysis. They have not run with the item-keyed rows and the new shift
-  SDC, B1's power and levels checks have not run again on judged lane
-  views, and the top's SLVT share has not been counted by cells. The
-  eleventh pass's top gave the flat figures, but its sign-off record was
-  lost with its machine, and B1 has not run on a closed base.
+* `scan_en`'s hold margin in shift is thin at the top: +1.7 ps at FF from
+  its pin to `u_registers/tbl_wdata[3]` on the base and +0.1 ps on B1,
+  since (on the base) that register's clock arrives 44.6 ps after the
+  register from which the budget counts. The flow bounds `scan_en` by a maximum delay
+  and does not repair its hold against the shift window.
 * One `make signoff` run from a clean checkout takes longer than a working
   session on this machine (about ten hours at the twelfth pass's
   figures), so it completes only where the build folder is kept between
