@@ -53,8 +53,8 @@ the first round on a database rebuilt from synthesis was stopped after
 (`runs/dm_dematcher/eco.rst`).
 
 The top passes every class but two in its thirteenth-pass run (setup
-+44.2 ps in both modes, hold +7.1 ps in func and +1.7 ps in shift, both
-at FF). Its IR check draws the dematcher's whole current at one column at
++44.2 ps at func SS, hold +7.1 ps in func and +1.7 ps in shift, both at
+FF). Its IR check draws the dematcher's whole current at one column at
 the dematcher's centre, which is a tool row (`runs/dm_top/ir_cause.rst`),
 and its levels check fails its `dm_dematcher` item, since the
 dematcher's own run is open; the `dm_lane` item passes, and the power
@@ -73,8 +73,8 @@ Revision B1, the RX amplitude bus moved to the north edge, is a script on
 the routed base top (`make b1`, `eco/`). On the thirteenth pass's top its
 amplitude ports meet their budgets (RX setup +101.4 ps, TX +177.4 ps at SS)
 with 27 of the top's cells changed (0.31%), none in the partitions, and the
-clock trees unchanged. Its sign-off run is open on the same two rows as the
-base (`runs/dm_top_b1/thirteenth_pass.rst`). `make handoff` and `make
+clock trees unchanged. Its sign-off run is open on the same two checks as
+the base (`runs/dm_top_b1/thirteenth_pass.rst`). `make handoff` and `make
 handoff-b1` collect the views that chip integration needs, and
 `doc/integration.rst` describes the block's pins, budgets, clocks, power,
 scan and resets.
