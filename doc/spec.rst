@@ -215,19 +215,23 @@ cycle is at least s(n) + 25 - W, so an always-valid source sees exactly the W
 cycles that end 8 cycles before s(n) + 32. Because ready comes from a port
 register, its next value is computed from the raw ``tx_pl_valid`` pin, so that
 ready is low in the cycle after the record's last word is accepted. The ready
-register sits beside the pins with the input register and is the only
-register that the pin reaches. The unpacker and the scheduler see each
+register sits beside the pins with the input register and is the only register
+that the pin reaches. Ready and the W = 0 frame start see run one cycle late,
+so ready can still be high in the first cycle in which run reads 0. A word
+taken in that cycle is handled as if run were still 1: if it ends its record,
+that record's frame runs, and otherwise its incomplete record is dropped. With
+W = 0 a frame can start in that cycle. The unpacker and the scheduler see each
 accepted word one cycle later in the input register, together with the run
 state of the cycle in which it was accepted, so frame starts, the lane clear
-and the busy status keep the cycles given here. The
-scheduler counts the window from the last frame_start, so after reset, or
-once 31 - W cycles have passed since the last frame, the window is open at
-once. A record that is late delays its frame, and ``tx_amp_valid`` stays low
-until the frame starts. TX_LATE counts a frame that starts more than 32
-cycles after the previous one, not the first frame after run rises. With
-W = 0 the record is always complete, the first label comes 8 cycles after the
-first cycle in which run reads 1, frames follow every 32 cycles, no payload
-word is taken, and no frame starts after run falls.
+and the busy status keep the cycles given here. The scheduler counts the
+window from the last frame_start, so after reset, or once 31 - W cycles have
+passed since the last frame, the window is open at once. A record that is late
+delays its frame, and ``tx_amp_valid`` stays low until the frame starts.
+TX_LATE counts a frame that starts more than 32 cycles after the previous one,
+not the first frame after run rises. With W = 0 the record is always complete,
+the first label comes 8 cycles after the first cycle in which run reads 1,
+frames follow every 32 cycles, no payload word is taken, and no frame starts
+after the first cycle in which run reads 0.
 
 TX pipeline, counted from the cycle in which the last word of a record is
 accepted (cycle 0):
@@ -356,11 +360,11 @@ they are stable when the ring side reads them.
 
 Configuration. ``run``, ``k0`` and ``k1`` live in the core domain. k0 and k1,
 like the tables, are written only while run is 0 and busy is 0, and other
-writes are refused with an error status. When run clears, tx_pl_ready drops,
-an incomplete record is dropped, a complete record's frame still runs,
-incomplete RX frames are dropped, complete ones are delivered, and then busy
-clears. The first record after run rises starts at the first accepted
-payload word.
+writes are refused with an error status. When run clears, tx_pl_ready drops
+one cycle later, an incomplete record is dropped, a complete record's frame
+still runs, incomplete RX frames are dropped, complete ones are delivered, and
+then busy clears. The first record after run rises starts at the first
+accepted payload word.
 
 Tables are written row by row. A write of entry w (0..16) sets 30 bits of the
 addressed copy's row register, and a write of entry 31 writes the row register

@@ -205,12 +205,6 @@ These are open after the thirteenth pass through the flow:
   session on this machine (about ten hours at the twelfth pass's
   figures), so it completes only where the build folder is kept between
   sessions.
-* Two statements of the specification's run control are looser in the RTL,
-  as a simulation of the top showed: `tx_pl_ready` can still be high in the
-  first cycle in which run reads 0 (a word taken then completes its record,
-  and its frame runs), and with W = 0 a frame can start in the cycle after
-  run falls, because the empty-record request is registered from run.
-  STATUS busy covers both, and clears at most 41 clk cycles after run.
 * The second round's search for nets over a memory judges a memory's whole
   outline, so it also names M4 wires over the register files that sign-off
   accepts (`u_table/net6741` in the sixth pass's router database).
