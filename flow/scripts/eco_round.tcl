@@ -83,10 +83,10 @@ proc eco_box_minus { box cut } {
 # supply pins there, which the detailed router did not report and the
 # sign-off's routing and LVS checks did. Those guides on all 500 nets of
 # the dematcher's first round left its router at 100 markers for over 45
-# minutes in pass 22, where the plain box routed clean in 22 passes, so the
-# first round keeps the plain box and the second round takes up and routes
-# again, inside guides clear of the memories, every net whose wires the
-# first round drew over a memory (runs/dm_dematcher/eco.rst).
+# minutes in pass 22, and the plain box on the same nets stalled in the
+# twelfth pass (389 markers after 2 h 55 min), so no round calls this now:
+# both rounds take the global router's corridors (eco_global_guides;
+# runs/dm_dematcher/eco.rst).
 # With tile, each guide is cut into tiles of that many gcells a side. The
 # router's guide-tile passes take every guide that touches a marker as one
 # worker, so a guide over a whole net's box made a worker of up to 105 by
@@ -321,11 +321,12 @@ proc eco_split_guides { tile } {
 }
 
 # Nets whose wires on M1 to M4 lie over a memory's outline anywhere but in
-# the gcell round one of the net's own pins on that memory. The router's
-# own routes keep off the memories there, since their guides never cover a
-# memory below M5; a net that the first local round guided over a memory
-# can cross its supply pins, which the detailed router does not report.
-proc eco_memory_crossings {} {
+# the gcell round one of the net's own pins on that memory; with only, just
+# the nets of that list of names. The router's own routes keep off the
+# memories there, since their guides never cover a memory below M5; a net
+# that a local round guided over a memory can cross its supply pins, which
+# the detailed router does not report.
+proc eco_memory_crossings {{only {}}} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
   set xs [$grid getGridX]
@@ -342,7 +343,17 @@ proc eco_memory_crossings {} {
   set crossings {}
   set path [odb::dbWirePath]
   set shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
+  set judged [$block getNets]
+  if {[llength $only] > 0} {
+    set judged {}
+    foreach name $only {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        lappend judged $net
+      }
+    }
+  }
+  foreach net $judged {
     if {[$net isSpecial]} {
       continue
     }
@@ -539,14 +550,30 @@ proc eco_round {round repair {clear_memories 1} {reroute {}}} {
   set markers [regexp -all -line {^\s*violation type} [read $report]]
   close $report
   puts "eco round $round: $markers detailed-route markers left"
+  # A failed round keeps its database beside the results, for the reading
+  # of its markers or crossings, and writes no round database.
+  set rejected $::env(RESULTS_DIR)/eco_round${round}_rejected.odb
   if {$markers > 0} {
-    error "eco: the detailed route left $markers markers ($drc_report)"
+    orfs_write_db $rejected
+    error "eco: the detailed route left $markers markers ($drc_report, $rejected)"
   }
+  # Only the nets that this round routed are judged: every other wire is
+  # the router's own or an earlier round's, and the second round's search
+  # before its repair judges every net. The router's database of the
+  # thirteenth pass has one M4 wire over a register file,
+  # u_table/net6741, which sign-off's routing and LVS checks pass; judged
+  # here, it failed the first round after a clean route
+  # (runs/dm_dematcher/eco.rst, fourteenth pass).
   if {$mode eq "local" && $clear_memories} {
-    set crossings [eco_memory_crossings]
-    puts "eco round $round: [llength $crossings] nets over a memory"
+    set routed {}
+    foreach net $nets {
+      lappend routed [$net getName]
+    }
+    set crossings [eco_memory_crossings $routed]
+    puts "eco round $round: [llength $crossings] of the [llength $routed] routed nets over a memory"
     if {[llength $crossings] > 0} {
-      error "eco: [llength $crossings] nets lie over a memory after the route"
+      orfs_write_db $rejected
+      error "eco: [llength $crossings] nets lie over a memory after the route ($rejected)"
     }
   }
 }

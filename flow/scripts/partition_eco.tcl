@@ -33,9 +33,13 @@ source [file dirname [info script]]/eco_round.tcl
 # leaves them alone: drivers of clock nets whose sinks see a slow transition
 # get the next drive strength. Clock gates may be upsized although repair
 # may not add them. Long port nets get repeaters (port_repeaters.tcl).
-# In the local route mode its touched nets are guided over their pins' box
-# on every layer, memories included; the second round routes again any
-# that the router drew over a memory (eco_round.tcl).
+# In the local route mode its touched nets take the global router's
+# corridors, clear of the memories on M1 to M4, and every net's guides are
+# cut to the router's tile before the detailed route (eco_round.tcl): a box
+# over each touched net's pins left the router on one thread in the maze
+# search of a single net from pass 4 on, 389 markers after 2 h 55 min in
+# the twelfth pass, where the corridors routed the second round clean in
+# the eleventh (runs/dm_dematcher/eco.rst).
 source [file dirname [info script]]/clock_slew_repair.tcl
 source [file dirname [info script]]/port_repeaters.tcl
 eco_round 1 {
@@ -53,7 +57,7 @@ eco_round 1 {
   if {[catch {repair_timing_helper -hold} message]} {
     puts "hold repair stopped: $message"
   }
-} 0
+} 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -47,8 +47,10 @@ set clock_nets [clock_slew_repair $clock_limit $clock_cells 1 1]
 source [file dirname [info script]]/clock_level.tcl
 set level_edits [clock_level_routed 1]
 
-# In the local route mode, the first round's nets guided over a memory
-# (eco_round.tcl) are routed again inside guides clear of the memories.
+# In the local route mode, every net drawn over a memory
+# (eco_memory_crossings in eco_round.tcl) is routed again inside guides
+# clear of the memories: the router's database of the thirteenth pass has
+# one, u_table/net6741 on M4 over a register file.
 set crossings {}
 if {[eco_route_mode] eq "local"} {
   set crossings [eco_memory_crossings]
