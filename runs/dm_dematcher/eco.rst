@@ -738,3 +738,75 @@ and third rounds, the levelling with the leaf's own master, and a sign-off
 run on the rebuilt database have not run. The build folder keeps the
 routed database, so a later run starts from the first round, which is the
 step to shorten first.
+
+Fourteenth pass: the first round in the global router's corridors
+-----------------------------------------------------------------
+
+The first round ran on the thirteenth pass's router database (the build
+folder had kept it) with the guides that routed the eleventh pass's second
+round clean: each touched net takes the global router's own corridor,
+widened by two gcells and clear of the memories on M1 to M4, and every
+net's guides are cut into pieces of seven gcells (``eco_round`` with
+``clear_memories``; ``make dm_dematcher-eco PARTITION_ECO="dm_lane
+dm_dematcher"``, 12 threads). Its repair was the twelfth pass's, edit for
+edit: 67 + 11 slew buffers and 21 resizes, 55 resizes and nine pin swaps
+for setup (+11.7 ps on its estimate), 110 hold buffers for the 10 ps
+margin, 500 touched nets, 47,873 cells held in place. The global router
+routed the 498 touched nets with wires in 4 minutes (6 overflows, 28,946
+um), and the detailed route ended with no marker in 8 passes and 1 h 16
+min:
+
+======= ======= ======= ======= ======= ======= ======= ======= =======
+pass    0       1       2       3       4       5       6       7
+======= ======= ======= ======= ======= ======= ======= ======= =======
+markers 7,047   1,186   1,086   104     48      1       1       0
+======= ======= ======= ======= ======= ======= ======= ======= =======
+
+The twelfth pass's box guides over the same 500 nets had 14,837 markers at
+pass 0 and 389 after 14 passes and 2 h 55 min, when that run was stopped.
+
+The first run of this round then failed its own crossing check after the
+clean route, on ``u_table/net6741``, an M4 wire of the router's own
+database over a register file that sign-off's routing and LVS checks pass
+(named in the tenth pass too), and so wrote no database. The check now
+judges only the nets that the round routed, since every other wire is the
+router's or an earlier round's and the second round's search before its
+repair judges every net, and a failed round keeps its database as
+``eco_roundN_rejected.odb``. Run again, the round gave the same repair and
+the same router passes, edit for edit and marker for marker, and none of
+its 498 routed nets lies over a memory.
+
+Its extracted wires (``partition_eco_extract.tcl``, a session of its own)
+read setup -219.8 ps (TNS -3,838.3 ps) and hold -1.6 ps, against -97.2 ps
+(TNS -1,377.3 ps) and -11.4 ps on the router's wires, with 116 pins over
+the slew limit, one clock net over it and 13 clock groups or memory pins
+outside the levelling window. The worst path (a session of its own on
+``5_4_eco.odb`` and its SPEF, slow corner) runs from a table entry control
+to ``u_table/tbl_rdata[21]``:
+
+::
+
+  clock network delay at the launch       398.0 ps, at the capture 318.2 ps
+  u_table/wire12737/Y (BUFx2, new)        36.0 fF  180.0 ps slew    55.0 ps
+  u_table/_1627_/Y (AO32x1)                                        100.4 ps
+  u_table/_1628_/Y (AO221x1)              29.6 fF  256.1 ps slew    93.7 ps
+  u_table/_1629_/Y (OR4x2)                                         227.8 ps
+  slack                                                           -219.8 ps
+
+Two causes stand out. The capture registers' clock group
+(``clock_balance_3_343``) is 80 ps earlier than the table's entry
+controls behind their clock gate, which the second round's levelling
+reads (367.9 ps, 38.7 ps before the flops' mean) and moves. And some
+touched nets went the long way round: the global router, in a session
+that holds every routed wire, found the gcells of the table full and sent
+short nets out of them. ``runs/tools/net_lengths.py`` on the router's and
+the round's databases counts 1,451 changed nets (188 new), and 13 nets
+present in both whose wire grew by half and by at least 20 um, among them
+``u_table/_0519_`` from 0.6 to 168.7 um (pins' box 4.6 um),
+``u_table/_0516_`` from 0.5 to 140.3 um and ``u_rows_b/u_first/_0276_``
+from 11.5 to 137.7 um; the round's new repeater nets on the worst paths
+are up to 1.8 times their pins' box (``u_table/net12725``, 176.6 um for a
+box of 99.6 um). The box guides keep a net within four gcells of its
+pins' box; the eighth pass's box round on the sixth pass's database read
+-70.8 ps. Whether the detours alone make the difference between the two
+figures was not measured.

@@ -61,3 +61,20 @@ worst node again at the dematcher's centre column:
 
 The row stays open with its ``tool:`` reason, and no strap was added over
 the centre for the reason given above.
+
+Tried again in the fourteenth pass
+----------------------------------
+
+The check was run again, alone, on the thirteenth pass's routed top and
+views with the installed signoff, still 1.6d (``signoff run
+signoff/dm_top.toml --only ir -j 1 --out build/signoff/top_ir_fourteenth``,
+303 s):
+
+::
+
+  fail drop/VDD: 2.0206 % (at most 1), 14.1 mV at u_dematcher (215.136, 32.204)
+  fail drop/VSS: 1.9246 % (at most 1), 13.5 mV at u_dematcher (215.136, 31.82)
+  note: static, with ideal supplies: VDD over its 80 pin shapes on M7; VSS over its 80 pin shapes on M7
+
+The figures and the worst node are those of the seventh and thirteenth
+passes, so the row stays open with its ``tool:`` reason.
