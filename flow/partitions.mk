@@ -6,16 +6,18 @@ PARTITION_THREADS ?= 4
 # partitions whose final stage starts from the repair on the routed database
 # The dematcher's final stage takes its router's own database. Its repair
 # rounds below stay in the tree, outside the build, and run with
-# PARTITION_ECO="dm_lane dm_dematcher": their first round did not finish in
-# a working session on a database rebuilt from synthesis (it routed for
-# 2 h 55 min on 12 threads and stopped with 389 markers left).
+# PARTITION_ECO="dm_lane dm_dematcher": on the thirteenth pass's router
+# database their first two rounds routed clean but left setup at -219.8
+# and -172.9 ps on their extracted wires, against the router's -97.2 ps
+# (runs/dm_dematcher/eco.rst, fourteenth pass).
 PARTITION_ECO ?= dm_lane
 
 # Settings of the repair on the routed database, by partition
 # (ECO_ROUTE_MODE in flow/scripts/eco_round.tcl), for the dematcher when
 # PARTITION_ECO names it. The dematcher's touched
-# nets are routed inside their own pins' box, with only new and resized
-# cells moved, and its setup repair keeps 10 ps for the new wires. Its
+# nets are routed in the global router's corridors, clear of the memories,
+# with only new and resized cells moved, and its setup repair keeps 10 ps
+# for the new wires. Its
 # second round levels the clock groups to 30 ps round the flops' mean, not
 # the specification's 20: on the first local round's wires 20 ps meant 38
 # clock edits in the first pass (49 in all) and 30 ps 13, every touched net

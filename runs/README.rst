@@ -120,6 +120,8 @@ dm_dematcher thirteenth pass, router's database     routed       -97.2     -1377
 dm_top       thirteenth pass, from synthesis        global route +50.2     0         +10.2       0        -       as in the tenth pass
 dm_top       same                                   routed       +44.2     0         +1.7 (FF)   0        0       5 passes; sign-off OPEN on ir (tool), levels
 dm_top_b1    B1 on the thirteenth pass's top        routed       +44.2     0         +0.1 (FF)   -        0       27 top cells changed (0.31%); sign-off OPEN
+dm_dematcher round 1, global router corridors       ECO route    -219.8    -3838.3   -1.6        6        0       8 passes, 1 h 16 min; nets detoured
+dm_dematcher same, round 2                          ECO route    -172.9    -7717.1   -1.2        3        0       10 passes, 1 h 25 min; not used
 ============ ====================================== ============ ========= ========= =========== ======== ======= ===================================
 
 A partition's utilization counts its cells and macros over its core, against

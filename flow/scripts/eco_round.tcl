@@ -32,11 +32,15 @@ if {[info commands ::partition_global_route] ne ""} {
 #   incremental  the wires of the touched nets are taken up, and the global
 #                router routes those nets again around the others (default)
 #   local        only new and resized cells move in legalization, and each
-#                touched net gets route guides over its own pins' box on every
-#                layer, in place of a global route. That is for a partition
-#                whose touched nets find the global router's grid full and
-#                are sent the long way round (the dematcher,
-#                runs/dm_dematcher/eco.rst).
+#                touched net gets route guides of its own: with
+#                clear_memories, which both rounds give, the global router's
+#                corridor, clear of the memories (eco_global_guides), and
+#                otherwise a box over its pins (eco_local_guides). That is
+#                for a partition whose touched nets the incremental route
+#                sent the long way round (the dematcher in the sixth pass):
+#                the held cells keep the touched nets few, but the corridors
+#                still send some of them the long way round
+#                (runs/dm_dematcher/eco.rst, fourteenth pass).
 #   reroute_all  every signal wire but the untouched clock nets' is taken up
 #                and a plain global route routes the whole netlist again;
 #                tried on the dematcher, whose new global route then read
@@ -426,7 +430,8 @@ proc eco_memory_crossings {{only {}}} {
 # over their pins (eco_local_guides), or with clear_memories the global
 # router's corridors, widened and clear of the memories (eco_global_guides);
 # the nets named in reroute are routed again as if touched, and after the
-# route no net may lie over a memory (eco_memory_crossings).
+# route no net that the round routed may lie over a memory
+# (eco_memory_crossings).
 proc eco_round {round repair {clear_memories 1} {reroute {}}} {
   global block incremental_route
   set mode [eco_route_mode]

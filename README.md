@@ -47,10 +47,13 @@ repair rounds on the routed database stay in the tree outside the build:
 they were the default up to commit aa6e4bb and run with
 `PARTITION_ECO="dm_lane dm_dematcher"`. The eleventh pass's two rounds left
 setup -126.4 ps, 46 slew pins and 94.2 ps of clock slew
-(`runs/dm_dematcher/eleventh_pass_signoff.txt`), and in the twelfth pass
-the first round on a database rebuilt from synthesis was stopped after
-14 router passes and 2 h 55 min with 389 markers left
-(`runs/dm_dematcher/eco.rst`).
+(`runs/dm_dematcher/eleventh_pass_signoff.txt`). In the twelfth pass the
+first round on a database rebuilt from synthesis was stopped after 14
+router passes and 2 h 55 min with 389 markers left. In the fourteenth
+pass, with the global router's corridors as its guides, the first two
+rounds on the thirteenth pass's router database routed clean in 1 h 16
+min and 1 h 25 min, but left setup at -219.8 ps and -172.9 ps on their
+extracted wires (`runs/dm_dematcher/eco.rst`).
 
 The top passes every class but two in its thirteenth-pass run (setup
 +44.2 ps at func SS, hold +7.1 ps in func and +1.7 ps in shift, both at
@@ -156,12 +159,21 @@ These are open after the thirteenth pass through the flow:
   rounds routed clean (the second in 9 router passes, with every guide cut
   into pieces of seven gcells so that the router's guide-tile passes no
   longer merge a whole corner into one worker) and left setup -126.4 ps,
-  hold -1.2 ps, 46 slew pins and 94.2 ps of clock slew. The first round
-  routes its 500 touched nets inside their own pins' box. It took 1 h
-  35 min in the eighth pass, but in the twelfth it was stopped after 14
+  hold -1.2 ps, 46 slew pins and 94.2 ps of clock slew. Inside their own
+  pins' box, the first round's 500 touched nets routed in 1 h 35 min in
+  the eighth pass, but in the twelfth that route was stopped after 14
   router passes and 2 h 55 min with 389 markers left, each late pass
-  waiting on one worker's maze search (`runs/dm_dematcher/eco.rst`). The third round and
-  the levelling that keeps the leaf's own master have not finished a run.
+  waiting on one worker's maze search. The first round now guides them by
+  the global router's corridors. In the fourteenth pass they routed clean
+  in 8 passes and 1 h 16 min, and the second round's 195 in 10 passes and
+  1 h 25 min. But the extracted wires read setup -219.8 ps after the first
+  round and -172.9 ps after the second (144 slew pins), worse than the
+  router's own database. The global router sent some touched nets the
+  long way round (`u_table/_0519_`, 168.7 um of wire for a pins' box of
+  4.6 um), each round sized its new repeaters on wire load models, and the
+  table's read-data registers are clocked 64 to 80 ps before its entry
+  controls (`runs/dm_dematcher/eco.rst`). No round database of that pass
+  was finished, and the third round was stopped.
 * The dematcher's tree misses its budget: its register groups lie at 384 to
   403 ps from its pin at SS against 325 +- 20 ps. A third trial, with gate
   taps beside their gates, leaf buffers below them and a line without
@@ -183,7 +195,8 @@ These are open after the thirteenth pass through the flow:
   column at its centre, on each of its M6 supply pins, so nearly all of the
   drop at the dematcher falls in 2.7 um of its own pin (2.02% VDD and
   1.92% VSS, the same with signoff 1.6d in the thirteenth pass's run,
-  where every partition counts at its own run's power). The row is a tool row,
+  where every partition counts at its own run's power, and again in the
+  fourteenth pass's run of that check alone). The row is a tool row,
   and the dematcher's own IR check and the top's on its own cells stand in
   for it.
 * The second round's clock slew repair runs after its levelling, so a leaf
